@@ -1,0 +1,602 @@
+=================
+Orpiment-KSE plan
+=================
+
+Design
+======
+
+Orpiment-KSE is the mass-cancel and kill-switch scope evaluator of the exchange gateway
+chip. It sits between the session parsers (west) and the matching-engine link (east), and
+it follows the order book through events from the order-state block (north). The chip
+carries four copies, one for each group of member sessions.
+
+Each copy holds up to 64 mass actions in slots. A block-new rejects new orders in its
+scope until it is released. A cancel-all rejects them too, and it also cancels every
+resting order in its scope and then ends by itself. A scope names a firm and a trader,
+each of which may be a wildcard, a mask of the 128 instrument groups and a mask of the two
+sides.
+
+The block does two jobs.
+
+* **Lookup.** Every NEW order reads one row from each of three transposed mask tables
+  (firm, trader, instrument group). The AND of the three 64-bit words with the side and
+  active masks gives the slots that match, and the lowest one gives the verdict. The
+  block judges one order a cycle at 1031.25 MHz.
+* **Sweep.** A shadow of the 1,024 resting orders sits in four SRAM banks, kept current by
+  REST and GONE events. A starting cancel-all walks all four banks at once and sends a
+  CANCEL for each resting order in its scope. A 32-entry window of orders that have left
+  the verdict stage but have not yet rested is checked against the cancel-all when it
+  starts, so no order slips between the verdict and the sweep.
+
+The ports, message formats and ordering rules are given in *Orpiment-KSE interface*.
+
+Units
+=====
+
+One module per file. The estimates are ASAP7 cells after synthesis, before buffering.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Unit
+     - Function
+     - Estimate
+   * - ``kse_ingress``
+     - Ingress register (L0), tag decode, table read addresses, window credits, compile
+       register count and the other stalls, all decided before acceptance
+     - 1,500
+   * - ``kse_lookup``
+     - Read-data registers, compile-register compares, AND of the words with the side,
+       active and compare terms, priority pick, verdict
+     - 5,000
+   * - ``kse_compiler``
+     - Slot table and side masks in flops, eight compile registers on one row walk,
+       refusals, sweep dispatch
+     - 9,000
+   * - ``kse_descriptor_pipe``
+     - The 256-bit message from L1 to L4, aligned with the lookup
+     - 1,500
+   * - ``kse_egress``
+     - Egress queue of 8 messages with the egress register (L5) at its head, window push,
+       credit return for rejected orders
+     - 3,500
+   * - ``kse_window``
+     - 32-entry FIFO of order keys with a cancel-due mark and slot per entry, checked in
+       one cycle against a starting cancel-all
+     - 10,000
+   * - ``kse_event_cdc``
+     - Event input register and 8-word asynchronous FIFO, ``os_clk`` to core_clk
+     - 1,200
+   * - ``kse_events``
+     - Applies up to three records a cycle: window pops, shadow writes and valid bits,
+       due CANCELs, protocol checks
+     - 2,000
+   * - ``kse_shadow``
+     - Four bank wrappers, 1,024 valid and 1,024 cancel-sent flops, bank arbitration
+       between event writes and lane reads
+     - 5,000
+   * - ``kse_sweep``
+     - Four lane read pipelines, OR of the contexts' matches, lowest slot
+     - 2,000
+   * - ``kse_sweep_context``
+     - Scope registers, start rows, walk count and end condition of one cancel-all
+     - 1,300 each
+   * - ``kse_cancel_queue``
+     - Due store (32), lane queue (16), pending STATUS and sticky bits, output priority,
+       credit count
+     - 4,500
+   * - Wrappers
+     - ``kse_mask_ram``, ``kse_shadow_ram``, ``kse_clock_gate``, ``kse_sync``,
+       ``kse_reset_sync``
+     - 300
+
+The sum is about 45,500 cells plus 1,300 for each sweep context: 48,100 with two contexts,
+50,700 with four and 55,900 with eight. About 15,700 of the cells are flops at eight
+contexts. On these estimates four contexts come nearest the chip's figure of 50,000, and
+the trial synthesis sets ``SWEEP_CONTEXTS`` within 2 to 8. If the design is then still off
+that figure, its planned size is corrected here and nothing is added to reach it.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 16 24
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_firm_table``
+     - fakeregfile_128x64, 1R1W, bit write mask
+     - 8.36 x 33.6
+     - Row = firm
+   * - ``u_trader_table_low``
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - Traders 0 to 127
+   * - ``u_trader_table_high``
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - Traders 128 to 255
+   * - ``u_group_table``
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - Row = instrument group
+   * - ``u_shadow_bank0`` to ``3``
+     - fakeram_256x64, 1RW, no mask
+     - 16.72 x 42.0
+     - Bank = index[1:0], row = index[9:2]
+
+The tables sit behind ``kse_mask_ram`` and the banks behind ``kse_shadow_ram``. Every pin
+is on the macro's west edge on M4, so a macro faces its logic by orientation (R0 or MY).
+The kit ships LEF and a typical-only Liberty, so the macro arcs take a 10% derate and
+every figure that rests on them is an estimate: clock to output 218 ps (240 ps derated),
+setup and hold 50 ps. Our own behavioural models read before they write when a read and a
+write meet on one row.
+
+Bit s of firm row f is set when slot s names firm f or any firm, and likewise for trader
+rows. Bit s of group row g is bit g of the slot's group mask. A shadow row holds the
+static key of a resting order: handle (32), firm (7), trader (8), group (7) and side (1),
+55 of the 64 bits.
+
+Pipeline
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Stage
+     - Work
+     - Placed at
+   * - L0
+     - Ingress register (the acceptance edge). Tag decode drives the table read
+       addresses. The compile-register compare terms are computed from the L0 key.
+     - West edge
+   * - L1
+     - The tables' own input registers. INSTALL and RELEASE take effect here. The active
+       and compiling masks are sampled and the compare hits registered.
+     - Mask tables
+   * - L2
+     - Read-data registers at each table's pin edge
+     - Table channel
+   * - L3
+     - AND of the four words with the side, active and compare terms (the trader word is
+       taken from the low or high table by trader bit 7)
+     - Table channel
+   * - L4
+     - Priority pick, verdict register
+     - Table channel, east side
+   * - L5
+     - Egress register at the head of the egress queue, window push
+     - East edge
+
+The egress register loads five edges after acceptance, against the specification's limit
+of 8 counted from the first edge at which the message is presented. The tables are read
+only for NEW orders. The pipeline never stalls. INSTALL, RELEASE and CONFIG leave it at
+L1, and NEW and OTHER enter the egress queue at L5 whether or not ``egress_ready`` is
+high. The ingress closes early enough that the queue never overflows: it keeps room for
+every message in L0 to L4 and one more accepted before the ready register can fall.
+
+Event path
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Step
+     - Clock
+     - Work
+   * - Input
+     - ``os_clk``
+     - Event input register, loaded at the transfer edge
+   * - Write
+     - ``os_clk``
+     - FIFO entry write at the next edge, Gray write pointer
+   * - Sync
+     - core_clk
+     - Two synchronizer stages on the write pointer
+   * - Read
+     - core_clk
+     - Word register in ``kse_events``
+   * - Apply
+     - core_clk
+     - Records applied, window pops counted into ``window_pops``
+
+The read pointer returns through two ``os_clk`` stages for the full flag. From the event
+transfer to the pop takes at most 6.32 core_clk periods, which sets the order-state
+block's budget in *Orpiment-KSE interface*, section Window budget.
+
+Lane pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - R0
+     - Lane row address into the bank, after arbitration with event writes
+   * - R1
+     - Read data registered at the bank's pins
+   * - R2
+     - Match register: each active context compares the entry with its scope. The entry
+       must be valid and not cancel-sent, and no GONE or REST may have reached its index
+       since R0. The matches of all contexts are ORed and the lowest slot kept.
+   * - R3
+     - Lane queue write, and the entry is marked cancel-sent
+
+Compile walk
+============
+
+An INSTALL loads one of eight compile registers at L1 with its scope and the walk's
+current row as its start row. One circular walk over the 128 rows writes row r of all
+four tables in one cycle (trader high gets row r + 128), with one write-mask bit for each
+compiling slot. The walk runs only while some register is busy. A slot is compiled once
+the walk has written all 128 rows from its start row.
+
+While a slot compiles, its table bit is ignored and the compare term is used instead. The
+term is computed from the order at L0 against every compile register and registered at
+L1, so a row written in the same cycle as a lookup of it never matters. The compiling bit
+clears at the edge of the last row write, and the first lookup that uses the table bit
+reads one edge later, because a read in the cycle of the write returns the old row. At
+that same edge the register is free and a new INSTALL can load it, so eight INSTALLs fit
+in every 128 cycles. The ingress counts a register that frees by the next L1 edge as free.
+
+A block-new frees its register when its compile ends. A cancel-all keeps its register
+until its compile has ended and a sweep context has taken its scope. A RELEASE of a
+compiling block-new frees its register at L1, and the walk stops writing that slot.
+Rows left half written are ignored until an INSTALL compiles the slot again.
+
+Window, shadow and sweep
+========================
+
+Window
+------
+
+An accepted NEW order takes a window credit at the ingress. When it enters L5 with
+reject 0 its key is pushed into the window, and a rejected order returns its credit there.
+A REST writes the window head's key into the shadow at the record's index and pops it in
+the same cycle, and a DONE pops it. Each pop returns a credit through ``window_pops``.
+
+A cancel-all becomes eligible when its INSTALL reaches L5. By then every order accepted
+ahead of it is in the window, in the shadow or gone. The compiler offers the oldest
+eligible cancel-all to the sweep, and a free context takes it when the due store can hold
+its marks. In the start cycle the whole window is checked against the scope and the
+matching entries are marked cancel-due, with no CANCEL yet. The check sees the window as
+it was before that cycle's pops, and an entry popped in that cycle carries its new mark.
+
+The due store holds 32 CANCELs. A start marks entries only if the marked entries already
+in the window, the due-store entries and the new marks number at most 32, else the start
+waits. When a marked entry rests, its CANCEL goes into the due store with the shadow index
+and the entry enters the shadow marked cancel-sent. When it leaves by DONE, the mark and
+its room are dropped. Event processing therefore never waits for the queue or for
+credits.
+
+Shadow
+------
+
+A shadow entry is a row of 55 static key bits in its bank and two flops, valid and
+cancel-sent. A REST writes the bank and sets valid. A GONE writes no bank and clears
+valid at once. Event processing applies up to three records a cycle in order and stops at
+the first record that cannot go in this cycle (a second REST into one bank, or a bank
+reserved for its lane).
+
+Each bank gives a write priority over its lane's read, except that a lane denied in the
+previous cycle takes the bank. A lane therefore reads at least every other cycle. When the
+order-state block rotates index[1:0] over consecutive RESTs, no REST ever meets a reserved
+bank or a second REST, so every event word is applied in one cycle.
+
+Sweep
+-----
+
+Each lane has its own row pointer. A context's start row in each lane is the lane's first
+read after the start, and its walk ends when every lane has read its 256 rows from there.
+Every active context judges each entry that a lane reads. The lane ORs the matches and
+queues one CANCEL with the lowest matching slot, so one read gives at most one CANCEL for
+each lane, and the number of CANCELs does not depend on ``SWEEP_CONTEXTS``. A lane reads
+only when the 16-entry lane queue has room for every read in flight.
+
+A context records the window tail at its start. It ends when its walk has ended, the
+window head has passed that tail, and the due store and lane queue have sent every entry
+that they held when those two conditions were met. It then queues its SWEEP_DONE. The
+cancel port sends STATUS first, then due CANCELs, lane CANCELs and SWEEP_DONE words.
+
+After ``os_rst_n`` alone, every context keeps its scope and restarts its walk from row 0 of
+each lane. The shadow is then empty, so the walk finds nothing and the context ends with
+its SWEEP_DONE.
+
+Clocks, resets and clock gating
+===============================
+
+Clocks
+------
+
+* The core_clk root sits at the die centre. The tree target is 350 ps insertion and 80 ps
+  skew. The SRAM clock pins hang on the register tree, not on a tree of their own.
+* The ``os_clk`` domain holds only the event input register, the FIFO entries and write
+  pointer, and their synchronizers, on a small tree at the north edge centre.
+* Every crossing goes through ``kse_sync`` (two flops) or through the Gray pointers of the
+  event FIFO.
+
+Resets
+------
+
+Each raw reset enters a ``kse_reset_sync`` in each domain, four in all. In the core
+domain, ``protocol_reset`` is the registered OR of both synchronized resets and
+``core_reset`` is the registered core reset alone. In the ``os_clk`` domain
+``os_side_reset`` is the registered OR of both. Flops use a synchronous reset, because the
+ASAP7 scan flops have none, and no raw reset reaches a flop except through
+``kse_reset_sync``.
+
+``protocol_reset`` clears the protocol state of every core unit. ``core_reset`` also clears
+the slot table, compile registers, contexts and sticky bits. After a reset the core side
+raises a restart flag, which ``kse_sync`` carries into ``os_clk``. ``event_ready`` waits for
+that flag and for ``os_side_reset`` to end, and ``ingress_ready`` waits for
+``restart_busy`` to fall. The minimum reset length of 10.24 ns (11 core_clk or 8
+``os_clk`` cycles) is derived in *Orpiment-KSE interface*, section Resets.
+
+Clock gating
+------------
+
+Large groups are gated near the root, one ``kse_clock_gate`` each:
+
+* each descriptor stage, L1 to L4;
+* the lookup registers;
+* the compile registers and walk;
+* the window;
+* the shadow lanes;
+* each sweep context;
+* the cancel queue;
+* the egress queue.
+
+Each enable comes straight from a register computed a cycle ahead, because a gate near the
+root sees its clock about 350 ps before a leaf launches the enable. A stage's enable is
+high when a message enters or leaves it, so its valid bit still clears. The synchronized
+reset forces every enable register to 1, so every gated group gets its reset edge.
+
+The ingress register has no earlier enable than the port's own valid. It sits behind a
+leaf-level gate whose enable is (``ingress_valid`` and ``ingress_ready``) or
+``protocol_reset``. The gate's late clock leaves room for the 390 ps input delay. The event
+input register has a leaf gate from ``event_valid`` in the same way, and each FIFO entry is
+gated by its registered write enable.
+
+Every gate's test enable is ``scan_en``.
+
+Power
+=====
+
+Idle is links up, clocks running, no orders and no sweep. The specification's limit for
+standard-cell power there is 15% of the workload's. At idle the tables are not read, the
+banks are not accessed, and every large group is gated. What still toggles is the clock
+tree up to the gates and the ungated flops (synchronizers, enable registers, stage valid
+bits, ready, credit and status registers), about 150 of about 15,000 flops.
+
+The grid has these layers:
+
+* M1 and M2 rails along the rows;
+* M5 and M6 straps;
+* M8 and M9 top straps, with the block's supply pins on M9.
+
+Signals stay on M1 to M7. The static drop may be at most 2% a rail, 12.6 mV at 0.63 V,
+taking 4 mW for each of the eight SRAMs accessed every cycle. The SRAMs alone then draw
+32 mW, about 51 mA. The macros' supply pins are horizontal M4 stripes across their whole
+width, which the M5 straps cross and join.
+
+Scan
+====
+
+We use full scan with 16 chains. Chains 0 to 14 hold the core_clk flops, about 1,000 each,
+and chain 15 holds the ``os_clk`` flops, so no chain crosses a domain and no lockup latch is
+needed. Flops are swapped to scan flops after the floorplan and the chains are stitched by
+location after the first global placement, by scripts on the database. ``scan_en`` drives
+every clock gate's test enable through a buffer tree. No chain ends on a synchronizer's
+first stage. Shift runs at 10 ns with ``scan_en`` at 1, and the scan ports sit on the south
+edge with 2.5 ns of external delay.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle at 1.4:1 with west and east as the long edges, sized for 52%
+starting utilization, which we count as cells and macros over the core area. At 50,000
+cells it is derived as follows. A scan flop (SDFHx1) is 0.3645 um2, and we take 0.08 um2
+for an average logic cell (a NAND2xp5 is 0.058 um2 and an AO22x1 0.131 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - 14,500 scan flops at 0.3645 um2
+     - 5,285
+   * - 35,500 logic cells at 0.08 um2
+     - 2,840
+   * - Four shadow banks at 16.72 x 42.0 um
+     - 2,809
+   * - Four mask tables at 8.36 x 33.6 um
+     - 1,124
+   * - Total
+     - 12,058
+   * - Core at 52%
+     - 23,188
+
+A width of 128.7 um and a height of 180.2 um give 1.4:1. We round to 129 um (north and
+south) by 181 um (west and east). The trial synthesis fixes the final outline.
+
+Placement
+---------
+
+* **North band.** The four shadow banks sit along the north edge, y = 139 to 181 um, in two
+  mirrored pairs. Bank 0 (MY) is flush with the west edge and faces bank 1 (R0) across a
+  14 um channel that holds both banks' registers. Bank 2 (MY) faces bank 3 (R0) in the same
+  way, with bank 3 flush with the east edge. The 34 um gap between the pairs holds the
+  event FIFO and the north pins.
+* **Table column.** The four mask tables sit at the centre west, x = 30 to 62.7 um,
+  y = 57.8 to 125 um. ``u_firm_table`` and ``u_group_table`` (MY) are stacked on the west
+  side, and ``u_trader_table_low`` and ``u_trader_table_high`` (R0) on the east side, all
+  facing a central channel of 16 um that holds the read-data registers, the AND cone and
+  the priority pick. The column's top is 14 um below the north band.
+* **West strip.** The ingress register, tag decode and compiler lie between the table
+  column and the west edge.
+* **Below the north band.** The sweep lanes and contexts, with the cancel queue at the
+  upper east edge next to the ``cancel_`` pins.
+* **East and south east.** The descriptor pipeline, egress queue and window, with the
+  ``egress_`` pins on the east edge below the cancel pins.
+* **Pins.** The west edge takes the 258 ingress pins and the east edge the 332 egress and
+  cancel pins, all between y = 0 and 139 um because banks 0 and 3 cover the edges above.
+  The north gap takes the event pins and ``os_clk``, and the south edge the scan pins and
+  ``core_rst_n``.
+
+Every macro is flush with an edge or another macro, or at least 14 um from the next one.
+Room for about five hold buffers an input is kept at each macro's pin edge.
+
+Sizes and margins
+=================
+
+Port budgets
+------------
+
+The time left inside the block is the period less the external delay and the 30 ps setup
+uncertainty. For an output we also take off about 70 ps of clock to output (a DFFHQNx1 at
+the slow corner gives 55 to 90 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 23 23
+
+   * - Edge
+     - Period (ps)
+     - External (ps)
+     - Inputs (ps)
+     - Outputs (ps)
+   * - West (ingress)
+     - 969.7
+     - 390
+     - 550
+     - 480
+   * - East (egress, cancel)
+     - 969.7
+     - 435
+     - 505
+     - 435
+   * - North (event)
+     - 1280
+     - 640
+     - 610
+     - 540
+
+Every port register is placed within a few microns of its pins. ``egress_ready`` feeds
+the egress queue's advance, a fanout of about 270 flops, within its 505 ps.
+
+SRAM paths
+----------
+
+* **Read.** The read data leaves a table 240 ps after the clock (derated) and is registered
+  at the pins (L2), which leaves about 680 ps of the period less uncertainty and flop
+  setup. L3 then has a whole cycle for the AND of four words that arrive from registers
+  in one channel.
+* **Address.** The L0 register launches the address to the tables' input registers 30 to
+  60 um away, with 970 - 70 - 30 - 50 = 820 ps for decode and wire.
+* **Hold.** Each SRAM input needs 50 ps of hold plus 8 ps of uncertainty and the skew to
+  the macro's clock pin, about five buffers. A table has 144 inputs, so it needs about 720
+  buffers (52 um2), and a bank has 74 inputs and needs about 370 (27 um2). Placed at half
+  density, that is a strip of 3.1 um along a table's 33.6 um pin edge and 1.3 um along a
+  bank's 42 um edge, which the 16 um and 14 um channels hold beside their logic.
+
+Root-gate enables
+-----------------
+
+An enable register at a leaf launches with up to 350 ps of insertion, and the gate at the
+root captures with close to none. From the 969.7 ps period we take the 350 ps insertion,
+30 ps of uncertainty, 70 ps of clock to output and about 40 ps of gate setup, which leaves
+about 480 ps for the enable's wire and buffers. This is why every root-level enable comes
+straight from a register, and why the insertion limit of 350 ps is also a limit on the
+enables.
+
+Channels
+--------
+
+Rows in a channel narrower than 14 um get no well taps from the tap insertion, which
+leaves them unusable. Macros are therefore flush with an edge or with another macro, or
+at least 14 um apart. The tap insertion also keeps rows 2 um from every macro edge, so a
+14 um channel has 10 um of rows.
+
+Verification plan
+=================
+
+The specification and the reference model ``kse_ref`` come before the RTL. The testbench
+``kse_tb`` is self-checking, written from the specification by someone other than the RTL's
+author, and runs in Verilator. It drives the ports only and compares every egress message,
+verdict and cancel word with the reference model. An order-state model answers REST, DONE
+and GONE within the interface's budgets, and a cancel receiver model grants credits. Each
+run is chosen by ``+test=NAME +seed=N``, has a watchdog, and ends with ``BENCH PASS`` or
+``BENCH FAIL``. All runs together take under 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it checks
+   * - workload
+     - At least 2,000 back-to-back NEW orders with ``egress_ready`` high, RESTs on rotating
+       banks, three records a word, INSTALLs within the limit. Prints
+       ``FIGURE order_rate_pct`` and ``FIGURE verdict_latency_cycles``, and gives the
+       activity for power.
+   * - idle
+     - Links up with no orders and no sweep, then the first order after a long idle
+   * - random_mix
+     - Random tags, scopes, RELEASEs and egress back-pressure against the reference model
+   * - core_reset
+     - ``core_rst_n`` alone in mid-traffic at the minimum length, from a random start, and
+       an access on every port in the first cycle after it
+   * - os_reset
+     - ``os_rst_n`` alone in mid-traffic and during a sweep, in each cycle of an event
+       transfer, and the first access after it
+   * - both_resets
+     - Both resets together and overlapping in either order, at the minimum length
+   * - install_burst
+     - Eight INSTALLs back to back every 128 cycles with orders between, and a burst
+       beyond the limit
+   * - sweep_races
+     - Overlapping cancel-alls, SWEEP_DONE against NEW, INSTALL and RELEASE of its slot,
+       GONE and REST against lane reads in flight
+   * - window_races
+     - Window check against pops in the start cycle, marked entries resting or leaving,
+       due-store room at a start
+   * - status
+     - Refused INSTALL and RELEASE, each protocol error, ``status_lost``, CONFIG clear
+       and report
+   * - credits
+     - Credits at zero, at 31, and given in the cycle a word is sent, with a receiver that
+       holds credits back while events continue
+   * - event_banks
+     - RESTs into one bank, lanes denied by writes, and the sweep bound under full event
+       load
+
+Two Murphi models check the ordering rules before the window and sweep RTL is written,
+at the smallest size at which requests collide: two slots, two contexts, a window of two
+entries and two banks of two rows. The message model treats any message that a state does
+not expect as an error. The pipeline model steps the lookup, window, event and lane stages
+cycle by cycle with only the stalls and bypasses that this plan states. Both check
+ownership of slots, data, order and deadlock. Each counterexample becomes a directed test
+in one of the runs above.
+
+Our own scripts cover the scan shift through every chain, a four-state reset simulation
+in which no control output is unknown after reset (every enable starts unknown), the clock
+slew, insertion and skew, utilization, SLVT share, idle power ratio, RC correlation and the
+stage guard bands.
+
+Trial synthesis
+===============
+
+The cell counts by unit and the ``SWEEP_CONTEXTS`` choice are recorded here after the first
+synthesis.
