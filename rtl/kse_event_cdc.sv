@@ -1,0 +1,176 @@
+// Asynchronous FIFO that carries event words from os_clk into core_clk.
+module kse_event_cdc (
+  input  logic        os_clk,
+  input  logic        os_side_reset,
+  input  logic        core_clk,
+  input  logic        protocol_reset,
+  input  logic        scan_en,
+
+  input  logic [63:0] event_data,
+  input  logic        event_valid,
+  output logic        event_ready,
+
+  output logic        read_valid,
+  output logic [63:0] read_data,
+  input  logic        read_enable,
+
+  output logic        restart_busy
+);
+
+  // Either reset reaches both sides, and each side stays flushed until the far side's reset flag
+  // has been seen through its synchronizer. The read side leaves one cycle after it sees the flag
+  // rise, when the write pointer it samples is already zero. The write side leaves only after the
+  // read side's flag has fallen, so event_ready stays low while the read side is in reset. Each
+  // reset must therefore keep its side's flag high for two cycles of the far clock, and last
+  // until the far side has entered its reset.
+
+  // WRITE SIDE
+  logic        read_in_reset;
+  logic [3:0]  read_gray;
+  logic        write_in_reset;
+  logic        write_flushing;
+  logic        write_seen_read_reset;
+  logic        read_reset_at_write;
+  logic [3:0]  write_binary;
+  logic [3:0]  write_gray;
+  logic [3:0]  read_gray_at_write;
+  logic [3:0]  read_binary_at_write;
+  logic        input_valid;
+  logic [63:0] input_data;
+  logic        memory_enable;
+  logic        memory_clock;
+  logic [63:0] memory [8];
+  logic        accept;
+  logic        write_leave_flush;
+  logic [3:0]  write_binary_next;
+  logic [3:0]  used_next;
+
+  kse_sync #(.WIDTH(1)) u_read_reset_sync (
+    .clock    (os_clk),
+    .data_in  (read_in_reset),
+    .data_out (read_reset_at_write)
+  );
+
+  kse_sync #(.WIDTH(4)) u_read_pointer_sync (
+    .clock    (os_clk),
+    .data_in  (read_gray),
+    .data_out (read_gray_at_write)
+  );
+
+  assign read_binary_at_write[3] = read_gray_at_write[3];
+  assign read_binary_at_write[2] = ^read_gray_at_write[3:2];
+  assign read_binary_at_write[1] = ^read_gray_at_write[3:1];
+  assign read_binary_at_write[0] = ^read_gray_at_write[3:0];
+
+  assign accept = event_valid && event_ready;
+  assign write_leave_flush = !os_side_reset && write_seen_read_reset && !read_reset_at_write;
+  assign write_binary_next = write_binary + {3'd0, input_valid};
+  assign used_next = write_binary_next - read_binary_at_write + {3'd0, accept};
+
+  always_ff @(posedge os_clk) begin
+    write_in_reset <= os_side_reset;
+    if (os_side_reset) begin
+      write_flushing <= 1'b1;
+    end else if (write_leave_flush) begin
+      write_flushing <= 1'b0;
+    end
+    if (write_flushing && write_leave_flush) begin
+      write_seen_read_reset <= 1'b0;
+    end else if (read_reset_at_write) begin
+      write_seen_read_reset <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge os_clk) begin
+    if (os_side_reset || write_flushing) begin
+      write_binary <= 4'd0;
+      write_gray <= 4'd0;
+      input_valid <= 1'b0;
+      event_ready <= 1'b0;
+    end else begin
+      write_binary <= write_binary_next;
+      write_gray <= write_binary_next ^ (write_binary_next >> 1);
+      input_valid <= accept;
+      event_ready <= used_next < 4'd8;
+    end
+  end
+
+  always_ff @(posedge os_clk) begin
+    if (accept) begin
+      input_data <= event_data;
+    end
+  end
+
+  // MEMORY
+  always_ff @(posedge os_clk) begin
+    memory_enable <= os_side_reset || accept;
+  end
+
+  kse_clock_gate u_memory_gate (
+    .clock        (os_clk),
+    .enable       (memory_enable),
+    .test_enable  (scan_en),
+    .gated_clock  (memory_clock)
+  );
+
+  always_ff @(posedge memory_clock) begin
+    if (input_valid) begin
+      memory[write_binary[2:0]] <= input_data;
+    end
+  end
+
+  // READ SIDE
+  logic       read_flushing;
+  logic       read_seen_write_reset;
+  logic       read_seen_settled;
+  logic       write_reset_at_read;
+  logic [3:0] read_binary;
+  logic [3:0] write_gray_at_read;
+  logic       read_leave_flush;
+  logic [3:0] read_binary_next;
+
+  kse_sync #(.WIDTH(1)) u_write_reset_sync (
+    .clock    (core_clk),
+    .data_in  (write_in_reset),
+    .data_out (write_reset_at_read)
+  );
+
+  kse_sync #(.WIDTH(4)) u_write_pointer_sync (
+    .clock    (core_clk),
+    .data_in  (write_gray),
+    .data_out (write_gray_at_read)
+  );
+
+  assign read_leave_flush = !protocol_reset && read_seen_settled;
+  assign read_valid = !read_flushing && read_gray != write_gray_at_read;
+  assign read_data = memory[read_binary[2:0]];
+  assign read_binary_next = read_binary + {3'd0, read_enable && read_valid};
+  assign restart_busy = read_flushing;
+
+  always_ff @(posedge core_clk) begin
+    read_in_reset <= protocol_reset;
+    if (protocol_reset) begin
+      read_flushing <= 1'b1;
+    end else if (read_leave_flush) begin
+      read_flushing <= 1'b0;
+    end
+    if (read_flushing && read_leave_flush) begin
+      read_seen_write_reset <= 1'b0;
+      read_seen_settled <= 1'b0;
+    end else begin
+      read_seen_write_reset <= read_seen_write_reset || write_reset_at_read;
+      read_seen_settled <= read_seen_write_reset;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (protocol_reset || read_flushing) begin
+      read_binary <= 4'd0;
+      read_gray <= 4'd0;
+    end else begin
+      read_binary <= read_binary_next;
+      read_gray <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+endmodule
