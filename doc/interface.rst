@@ -196,13 +196,16 @@ transferred at the edge that ends cycle n.
 ``ingress_ready`` is low only in these cases:
 
 * either reset is in progress, or the block has not yet restarted after one (see Resets);
-* an INSTALL presented now could not get one of the eight compile registers;
+* an INSTALL beyond the INSTALL burst limit was accepted in an earlier cycle and still
+  waits at L0 for a compile register;
 * no window credit is left (32 credits, taken by every accepted NEW order);
 * the egress queue (8 messages, the egress register included) has no room for every
   message already in flight and one more.
 
 The ready register cannot see the message that will come, so each case closes the
-ingress to every kind of message. None of the cases arises when the host keeps the
+ingress to every kind of message. For the same reason ``ingress_ready`` stays high while
+all eight compile registers are busy: within the INSTALL burst limit a register is always
+free when an INSTALL arrives. None of the cases arises when the host keeps the
 INSTALL burst limit, ``egress_ready`` is high, and the order-state block answers within the
 window budget (see Throughput and latency).
 
@@ -688,9 +691,10 @@ messages on the ingress.
    the egress with reject 0, in egress order. The window is a FIFO retired at its head,
    and a check that fails sets ``protocol_error``.
 #. The order-state block ignores a CANCEL whose handle is no longer live.
-#. The block holds no message once the ingress has accepted it. Every stall is decided
-   before acceptance through ``ingress_ready``, and the latency limit holds whenever
-   ``egress_ready`` is high and the host keeps its limits.
+#. The block holds no message once the ingress has accepted it, with one exception: an
+   INSTALL beyond the INSTALL burst limit waits at L0 until a compile register frees.
+   Every other stall is decided before acceptance through ``ingress_ready``, and the
+   latency limit holds whenever ``egress_ready`` is high and the host keeps its limits.
 #. A slot takes an INSTALL only when it is free. An INSTALL into a slot that is not free is
    refused with STATUS reason 1. A RELEASE of a cancel-all is refused with STATUS reason 2
    from its INSTALL until its SWEEP_DONE, whether it is compiling or not. A RELEASE of a
@@ -729,8 +733,11 @@ The host keeps this limit:
   INSTALLs whose SWEEP_DONE has not yet been sent, number at most 8.
 
 This allows eight INSTALLs back to back every 128 cycles. Within the limit,
-``ingress_ready`` never falls for want of a compile register. Beyond it, ``ingress_ready``
-falls until a register frees, and nothing is lost.
+``ingress_ready`` never falls for want of a compile register, because a register frees
+in the cycle of its last row write. An INSTALL beyond the limit is accepted and waits at
+L0 until a register frees. ``ingress_ready`` is low from the next cycle until then, so
+the messages behind it wait at the port. Nothing is lost and the order of messages is
+kept, but the latency of the INSTALL and of the messages behind it exceeds 8.
 
 Window budget
 -------------
