@@ -57,7 +57,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=idle +seed=1",
+      "+test=random_mix +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=os_reset +seed=1",
+      "+test=both_resets +seed=1",
+      "+test=install_burst +seed=1",
+      "+test=sweep_races +seed=1",
+      "+test=window_races +seed=1",
+      "+test=status +seed=1",
+      "+test=credits +seed=1",
+      "+test=event_banks +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

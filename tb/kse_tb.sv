@@ -1,0 +1,2065 @@
+module kse_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import kse_ref::*;
+
+  // LIMITS UNDER TEST
+  localparam real RESET_LENGTH_NS = 10.25;  // 10.24 ns on the 1 ps grid
+  localparam int READY_FALL_EDGES = 5;
+  localparam int VALID_FALL_EDGES = 6;
+  localparam int READY_RISE_CYCLES = 8;
+  localparam int EVENT_READY_RISE_CYCLES = 10;
+  localparam int CREDIT_START_CYCLES = 8;
+  localparam int LATENCY_LIMIT = 8;
+  localparam int SWEEP_START_CYCLES = 8;
+  localparam int SWEEP_LOADED_CYCLES = 520;
+  localparam int SWEEP_QUIET_CYCLES = 264;
+  localparam int CREDIT_LIMIT = 31;
+
+  // BENCH SETTINGS
+  localparam int EGRESS_READY = 0;
+  localparam int EGRESS_RANDOM = 1;
+  localparam int EGRESS_HELD = 2;
+
+  localparam int CREDIT_FULL = 0;
+  localparam int CREDIT_NONE = 1;
+  localparam int CREDIT_TRICKLE = 2;
+  localparam int CREDIT_RANDOM = 3;
+  localparam int CREDIT_COUNTED = 4;
+
+  localparam int BANKS_ROTATE = 0;
+  localparam int BANKS_ONE = 1;
+  localparam int BANKS_PAIRS = 2;
+  localparam int BANKS_RANDOM = 3;
+
+  // CLOCKS AND PORTS
+  real core_period = 0.969697;
+  real os_period = 1.28;
+  logic core_clk = 0;
+  logic os_clk = 0;
+  logic core_rst_n = 0;
+  logic os_rst_n = 0;
+
+  logic [255:0] ingress_data = '0;
+  logic ingress_valid = 0;
+  wire ingress_ready;
+  wire [255:0] egress_data;
+  wire [7:0] egress_verdict;
+  wire egress_valid;
+  logic egress_ready = 0;
+  wire [63:0] cancel_data;
+  wire cancel_valid;
+  logic cancel_credit = 0;
+  logic [63:0] event_data = '0;
+  logic event_valid = 0;
+  wire event_ready;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  kse dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .os_clk(os_clk),
+    .os_rst_n(os_rst_n),
+    .ingress_data(ingress_data),
+    .ingress_valid(ingress_valid),
+    .ingress_ready(ingress_ready),
+    .egress_data(egress_data),
+    .egress_verdict(egress_verdict),
+    .egress_valid(egress_valid),
+    .egress_ready(egress_ready),
+    .cancel_data(cancel_data),
+    .cancel_valid(cancel_valid),
+    .cancel_credit(cancel_credit),
+    .event_data(event_data),
+    .event_valid(event_valid),
+    .event_ready(event_ready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN STATE
+  string test_name = "workload";
+  int seed = 1;
+  int watchdog_cycles = 30000;
+  bit trace = 0;
+  Random rng;
+  Model model;
+  event core_tick;
+  event os_tick;
+  event event_sent;
+
+  longint edge_count = 0;
+  longint os_edge_count = 0;
+  int error_count = 0;
+  bit finishing = 0;
+
+  always @(posedge core_clk)
+    edge_count++;
+
+  always @(posedge os_clk)
+    os_edge_count++;
+
+  // RESET STATE
+  bit watching = 0;
+  bit resetting = 1;
+  bit pins_low = 1;
+  bit waiting_up = 1;
+  bit ready_seen = 0;
+  bit os_waiting = 0;
+  bit first_credit_pending = 0;
+  bit first_none_word = 0;
+  longint fall_edge = 0;
+  longint os_fall_edge = 0;
+  longint release_edge = 0;
+  longint os_release_edge = 0;
+  longint up_edge = -1;
+  Message held_at_rise;
+  int resets_done = 0;
+
+  // INGRESS STATE
+  Message presented;
+  Message ingress_queue[$];
+  bit config_blocked = 0;
+  bit traffic_on = 0;
+  int traffic_percent = 100;
+  int generate_budget = -1;
+  int mix_install = 4;
+  int mix_release = 3;
+  int mix_config = 2;
+  int mix_other = 6;
+  int cancel_all_limit = 3;
+  int block_new_limit = 5;
+  int install_window_limit = 6;
+  int refuse_percent = 15;
+  int random_slot_base = 32;
+  longint install_edges[$];
+  bit [31:0] handle_counter = 0;
+  bit [31:0] handle_salt = 0;
+
+  // EGRESS STATE
+  int egress_mode = EGRESS_READY;
+  int egress_low_left = 0;
+  longint head_appear_edge = -1;
+  bit egress_stalled = 0;
+  logic [255:0] stalled_data;
+  logic [7:0] stalled_verdict;
+  bit latency_check = 0;
+  longint latency_from_edge = 0;
+  int worst_latency = 0;
+  int transfers = 0;
+
+  // CANCEL RECEIVER STATE
+  bit credits_live = 0;
+  int credit_mode = CREDIT_FULL;
+  int credits_outstanding = 0;
+  int credits_granted = 0;
+  int credits_to_grant = 0;
+  int credit_percent = 50;
+  bit overgrant = 0;
+  int credit_cap = CREDIT_LIMIT;
+  bit credit_after_gone = 0;
+  Message credit_held_for;
+  int zero_credit_cycles = 0;
+  longint last_word_edge = -1;
+  int trickle_period = 25;
+  longint last_credit_edge = 0;
+  int cancel_words = 0;
+  bit [63:0] cancel_log[$];
+  bit quiet_run = 0;
+
+  // ORDER-STATE STATE
+  Message answer_queue[$];
+  Record gone_queue[$];
+  Record injected_queue[$];
+  Message resting[$];
+  int free_index[4][$];
+  int forced_index[$];
+  bit [1023:0] quarantined = '0;
+  int bank_policy = BANKS_ROTATE;
+  int fixed_bank = 0;
+  int next_bank = 0;
+  int pair_bank = 1;
+  int pair_count = 0;
+  bit answers_paused = 0;
+  int answer_budget = -1;
+  int answer_delay_min = 0;
+  int answer_delay_max = 2;
+  int rest_percent = 60;
+  int gone_percent = 0;
+  int book_target = 400;
+  int protected_firm = -1;
+  int pack_limit = 3;
+  bit pack_random = 0;
+  int none_percent = 0;
+  int bad_check_next = 0;
+  int replace_index = -1;
+  bit word_pending = 0;
+  bit [63:0] word_bits;
+  Record word_records[$];
+  int event_words = 0;
+  int event_stall = 0;
+
+  // ERRORS AND VERDICT
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= 20)
+      $display("[%0d] ERROR %s", edge_count, text);
+  endfunction
+
+  function automatic void collect_errors();
+    while (model.errors.size() > 0)
+      fail(model.errors.pop_front());
+  endfunction
+
+  function automatic void finish_run();
+    if (finishing)
+      return;
+    finishing = 1;
+    collect_errors();
+    $display("SUMMARY test=%s seed=%0d cycles=%0d accepted=%0d rejected=%0d cancels=%0d duplicate_cancels=%0d sweep_dones=%0d statuses=%0d skipped_statuses=%0d event_words=%0d credits=%0d worst_latency=%0d",
+             test_name, seed, edge_count, model.orders_accepted, model.orders_rejected, model.cancels_seen,
+             model.duplicate_cancels, model.sweep_dones, model.statuses_seen, model.statuses_skipped, event_words,
+             credits_granted, worst_latency);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+      $error("kse_tb: %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  // STIMULUS BUILDERS
+  function automatic bit [31:0] next_handle();
+    handle_counter++;
+    return (handle_counter * 32'h9E37_79B1) ^ handle_salt;
+  endfunction
+
+  function automatic bit [196:0] random_payload();
+    bit [196:0] payload;
+    for (int i = 0; i < 7; i++)
+      payload[i * 32 +: 32] = rng.next();
+    return payload;
+  endfunction
+
+  function automatic key_t key_of(int firm, int trader, int group, int side);
+    key_t key;
+    key.firm = firm;
+    key.trader = trader;
+    key.group = group;
+    key.side = side;
+    return key;
+  endfunction
+
+  function automatic key_t random_key();
+    return key_of(rng.chance(80) ? rng.below(6) : rng.below(128), rng.chance(80) ? rng.below(8) : rng.below(256),
+                  rng.chance(80) ? rng.below(16) : rng.below(128), rng.below(2));
+  endfunction
+
+  function automatic scope_t scope_of(int firm, int trader);
+    scope_t scope = '0;
+    scope.firm_any = firm < 0;
+    scope.firm = firm < 0 ? 0 : firm;
+    scope.trader_any = trader < 0;
+    scope.trader = trader < 0 ? 0 : trader;
+    scope.side_mask = 2'b11;
+    scope.group_mask = '1;
+    return scope;
+  endfunction
+
+  function automatic scope_t random_scope();
+    scope_t scope = scope_of(rng.chance(90) ? rng.below(6) : rng.below(128), rng.below(8));
+    scope.firm_any = rng.chance(25);
+    scope.trader_any = !scope.firm_any && rng.chance(55);
+    case (rng.below(4))
+      0: scope.side_mask = 2'b01;
+      1: scope.side_mask = 2'b10;
+      default: scope.side_mask = 2'b11;
+    endcase
+    if (!rng.chance(35)) begin
+      for (int g = 0; g < 128; g++)
+        scope.group_mask[g] = rng.chance(g < 16 ? 50 : 10);
+    end
+    return scope;
+  endfunction
+
+  function automatic Message order_message(key_t key);
+    bit [255:0] data = new_data(next_handle(), key, random_payload());
+    Message message = new(data);
+    return message;
+  endfunction
+
+  function automatic Message other_message();
+    bit [255:0] data;
+    bit [3:0] tags[12] = '{4'h0, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB, 4'hC, 4'hD, 4'hE, 4'hF};
+    for (int i = 0; i < 8; i++)
+      data[i * 32 +: 32] = rng.next();
+    data[255:252] = tags[rng.below(12)];
+    begin
+      Message message = new(data);
+      return message;
+    end
+  endfunction
+
+  function automatic Message install_message(int slot, bit kind, scope_t scope);
+    bit [255:0] data = install_data(slot, kind, scope);
+    Message message = new(data);
+    return message;
+  endfunction
+
+  function automatic Message release_message(int slot);
+    bit [255:0] data = release_data(slot);
+    Message message = new(data);
+    return message;
+  endfunction
+
+  function automatic Message config_message(bit clear, bit report);
+    bit [255:0] data = config_data(clear, report);
+    Message message = new(data);
+    return message;
+  endfunction
+
+  // RANDOM TRAFFIC
+  function automatic int recent_installs();
+    while (install_edges.size() > 0 && install_edges[0] <= edge_count - 128)
+      void'(install_edges.pop_front());
+    return install_edges.size();
+  endfunction
+
+  // INSTALLs of the last 128 cycles and older cancel-alls still sweeping, which the host keeps at 8 or fewer.
+  function automatic int install_load();
+    int load = recent_installs();
+    foreach (model.sweeping[i])
+      if (model.sweeping[i].accept_cycle <= edge_count - 128)
+        load++;
+    return load;
+  endfunction
+
+  function automatic bit slot_free(int slot);
+    Action ended = model.slot_ended[slot];
+    return model.slot_action[slot] == null && (ended == null || ended.end_cycle + 4 <= edge_count);
+  endfunction
+
+  function automatic Message random_install();
+    int slots[$];
+    int block_news = 0;
+    if (install_load() >= install_window_limit)
+      return null;
+    if (rng.chance(refuse_percent)) begin
+      for (int s = 0; s < 64; s++) begin
+        Action action = model.slot_action[s];
+        if (action != null && (action.kind == BLOCK_NEW || edge_count - action.accept_cycle < 100))
+          slots.push_back(s);
+      end
+      if (slots.size() > 0)
+        return install_message(slots[rng.below(slots.size())], rng.below(2), random_scope());
+    end
+    for (int s = 0; s < 64; s++)
+      if (model.slot_action[s] != null && model.slot_action[s].kind == BLOCK_NEW)
+        block_news++;
+    for (int s = random_slot_base; s < 64; s++)
+      if (slot_free(s))
+        slots.push_back(s);
+    if (slots.size() == 0)
+      return null;
+    if (model.sweeping.size() < cancel_all_limit && rng.chance(50))
+      return install_message(slots[rng.below(slots.size())], CANCEL_ALL, random_scope());
+    if (block_news < block_new_limit)
+      return install_message(slots[rng.below(slots.size())], BLOCK_NEW, random_scope());
+    return null;
+  endfunction
+
+  function automatic Message random_release();
+    int block_news[$];
+    int young[$];
+    int free[$];
+    for (int s = random_slot_base; s < 64; s++) begin
+      Action action = model.slot_action[s];
+      if (action != null && action.kind == BLOCK_NEW)
+        block_news.push_back(s);
+      else if (action != null && edge_count - action.accept_cycle < 100)
+        young.push_back(s);
+      else if (slot_free(s))
+        free.push_back(s);
+    end
+    if (block_news.size() > 0 && rng.chance(65))
+      return release_message(block_news[rng.below(block_news.size())]);
+    if (young.size() > 0 && rng.chance(50))
+      return release_message(young[rng.below(young.size())]);
+    if (free.size() > 0)
+      return release_message(free[rng.below(free.size())]);
+    return null;
+  endfunction
+
+  function automatic Message random_message();
+    int pick = rng.below(100);
+    Message message = null;
+    if (!config_blocked) begin
+      if (pick < mix_install)
+        message = random_install();
+      else if (pick < mix_install + mix_release)
+        message = random_release();
+      else if (pick < mix_install + mix_release + mix_config)
+        message = config_message(rng.chance(25), 1'b1);
+    end
+    if (message == null && pick >= 100 - mix_other)
+      message = other_message();
+    if (message == null)
+      message = order_message(random_key());
+    return message;
+  endfunction
+
+  // INGRESS PORT
+  function automatic void ingress_port();
+    if (presented == null) begin
+      if (ingress_queue.size() > 0) begin
+        presented = ingress_queue.pop_front();
+      end else if (traffic_on && generate_budget != 0 && rng.chance(traffic_percent)) begin
+        presented = random_message();
+        if (generate_budget > 0)
+          generate_budget--;
+      end
+      if (presented != null)
+        presented.present_cycle = edge_count + 1;
+    end
+    if (presented != null) begin
+      ingress_valid = 1;
+      ingress_data = presented.data;
+      if (ingress_ready === 1'b1) begin
+        if (trace && presented.tag != TAG_NEW)
+          $display("[%0d] ACCEPT %h", edge_count + 1, presented.data[255:0]);
+        model.accept(presented, edge_count + 1);
+        if (presented.tag == TAG_INSTALL)
+          install_edges.push_back(edge_count + 1);
+        presented = null;
+      end
+    end else begin
+      ingress_valid = 0;
+    end
+  endfunction
+
+  // EGRESS PORT
+  function automatic bit egress_ready_now();
+    case (egress_mode)
+      EGRESS_HELD: return 0;
+      EGRESS_RANDOM: begin
+        if (egress_low_left > 0) begin
+          egress_low_left--;
+          return 0;
+        end
+        if (rng.chance(2)) begin
+          egress_low_left = rng.below(24);
+          return 0;
+        end
+        return rng.chance(80);
+      end
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic void order_state_receive(Message message);
+    message.answer_edge = edge_count + answer_delay_min + rng.below(answer_delay_max - answer_delay_min + 1);
+    answer_queue.push_back(message);
+  endfunction
+
+  function automatic void egress_port();
+    bit ready = egress_ready_now();
+    if (egress_valid === 1'b1) begin
+      if (head_appear_edge < 0)
+        head_appear_edge = edge_count;
+      if (egress_stalled && (egress_data !== stalled_data || egress_verdict !== stalled_verdict))
+        fail("egress_data or egress_verdict changed while egress_ready was low");
+    end else if (egress_stalled && !resetting && !waiting_up) begin
+      fail("egress_valid fell without a transfer");
+    end
+    egress_ready = ready;
+    egress_stalled = 0;
+    if (egress_valid === 1'b1 && ready) begin
+      Message message;
+      if (model.expected.size() == 0) begin
+        fail($sformatf("egress transfer of %h with no message outstanding", egress_data));
+      end else begin
+        int latency;
+        message = model.expected.pop_front();
+        message.appear_edge = head_appear_edge;
+        latency = int'(head_appear_edge - message.present_cycle);
+        if (message.present_cycle >= latency_from_edge && !resetting && !waiting_up) begin
+          if (latency > worst_latency)
+            worst_latency = latency;
+          if (latency_check && latency > LATENCY_LIMIT)
+            fail($sformatf("message %0d reached egress %0d edges after it was presented", message.seq, latency));
+        end
+        if (trace && message.tag == TAG_NEW)
+          $display("[%0d] EGRESS order %h verdict %h", edge_count + 1, message.handle, egress_verdict);
+        model.egress(message, egress_data, egress_verdict, edge_count + 1);
+        if (message.tag == TAG_NEW && !message.rejected && !resetting)
+          order_state_receive(message);
+      end
+      transfers++;
+      head_appear_edge = -1;
+    end else if (egress_valid === 1'b1) begin
+      egress_stalled = 1;
+      stalled_data = egress_data;
+      stalled_verdict = egress_verdict;
+    end
+  endfunction
+
+  // ORDER-STATE SIDE
+  function automatic void order_state_restart();
+    answer_queue.delete();
+    gone_queue.delete();
+    injected_queue.delete();
+    resting.delete();
+    forced_index.delete();
+    word_records.delete();
+    word_pending = 0;
+    quarantined = '0;
+    for (int b = 0; b < 4; b++) begin
+      free_index[b].delete();
+      for (int row = 0; row < 256; row++)
+        free_index[b].push_back(row * 4 + b);
+    end
+  endfunction
+
+  function automatic bit take_index(int index);
+    int bank = index % 4;
+    for (int i = 0; i < free_index[bank].size(); i++)
+      if (free_index[bank][i] == index) begin
+        free_index[bank].delete(i);
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic int take_from_bank(int bank);
+    if (free_index[bank].size() == 0)
+      return -1;
+    return free_index[bank].pop_front();
+  endfunction
+
+  function automatic int allocate_index();
+    int index = -1;
+    if (forced_index.size() > 0) begin
+      index = forced_index.pop_front();
+      if (!take_index(index)) begin
+        fail($sformatf("bench: forced index %0d is not free", index));
+        return -1;
+      end
+      return index;
+    end
+    case (bank_policy)
+      BANKS_ONE: index = take_from_bank(fixed_bank);
+      BANKS_PAIRS: begin
+        index = take_from_bank(pair_bank);
+        pair_count++;
+        if (pair_count == 2) begin
+          pair_count = 0;
+          pair_bank = pair_bank == 1 ? 2 : 1;
+        end
+      end
+      BANKS_RANDOM: index = take_from_bank(rng.below(4));
+      default: begin
+        for (int t = 0; t < 4 && index < 0; t++) begin
+          index = take_from_bank((next_bank + t) % 4);
+          if (index >= 0)
+            next_bank = (index + 1) % 4;
+        end
+      end
+    endcase
+    return index;
+  endfunction
+
+  function automatic Record answer_record(Message order);
+    Record record = new();
+    int index = -1;
+    record.order = order;
+    record.check = order.handle[8:0];
+    if (replace_index >= 0) begin
+      index = replace_index;
+      replace_index = -1;
+      record.injected = 1;
+    end else if (forced_index.size() > 0 || rng.chance(rest_percent)) begin
+      index = allocate_index();
+    end
+    if (index >= 0) begin
+      record.kind = RECORD_REST;
+      record.index = index;
+    end else begin
+      record.kind = RECORD_DONE;
+      record.index = 0;
+    end
+    if (bad_check_next > 0) begin
+      bad_check_next--;
+      record.check = ~record.check;
+      record.injected = 1;
+    end
+    order.answer_queued = 1;
+    return record;
+  endfunction
+
+  function automatic void queue_gone(int position);
+    Message order = resting[position];
+    Record record = new();
+    resting.delete(position);
+    order.gone_queued = 1;
+    record.kind = RECORD_GONE;
+    record.index = order.index;
+    record.check = order.handle[8:0];
+    record.order = order;
+    gone_queue.push_back(record);
+  endfunction
+
+  function automatic void order_state_cancel(Message order, int index);
+    if (resetting || order.dropped || !order.rested || order.gone_queued || order.left || order.index != index)
+      return;
+    foreach (resting[i])
+      if (resting[i] == order) begin
+        queue_gone(i);
+        return;
+      end
+  endfunction
+
+  function automatic void gone_now(Message order);
+    foreach (resting[i])
+      if (resting[i] == order) begin
+        queue_gone(i);
+        return;
+      end
+  endfunction
+
+  function automatic void book_upkeep();
+    if (resetting || resting.size() == 0)
+      return;
+    if (book_target > 0 && resting.size() > book_target) begin
+      foreach (resting[i])
+        if (resting[i].key.firm != protected_firm) begin
+          queue_gone(i);
+          return;
+        end
+    end else if (gone_percent > 0 && rng.chance(gone_percent))
+      queue_gone(rng.below(resting.size()));
+  endfunction
+
+  function automatic void build_word();
+    Record records[$];
+    int limit = pack_random ? 1 + rng.below(pack_limit) : pack_limit;
+    int position = 0;
+    if (injected_queue.size() > 0) begin
+      records.push_back(injected_queue.pop_front());
+    end else begin
+      while (records.size() < limit) begin
+        bit answer_ready = answer_queue.size() > 0 && !answers_paused && answer_budget != 0
+                           && answer_queue[0].answer_edge <= edge_count;
+        bit gone_ready = gone_queue.size() > 0;
+        if (answer_ready && (!gone_ready || !pack_random || rng.chance(60))) begin
+          records.push_back(answer_record(answer_queue.pop_front()));
+          if (answer_budget > 0)
+            answer_budget--;
+        end
+        else if (gone_ready)
+          records.push_back(gone_queue.pop_front());
+        else
+          break;
+      end
+    end
+    if (records.size() == 0)
+      return;
+    word_bits = '0;
+    foreach (records[i]) begin
+      if (pack_random && 3 - position > records.size() - i && rng.chance(none_percent))
+        position++;
+      word_bits[position * 21 +: 21] = records[i].bits();
+      position++;
+    end
+    word_records = records;
+    word_pending = 1;
+  endfunction
+
+  function automatic void commit_word();
+    if (trace)
+      $display("[%0d] EVENT %h", edge_count, word_bits);
+    foreach (word_records[i]) begin
+      Record record = word_records[i];
+      case (record.kind)
+        RECORD_REST: begin
+          if (record.order != null) begin
+            foreach (resting[j])
+              if (resting[j].index == record.index) begin
+                model.left(resting[j]);
+                resting.delete(j);
+                break;
+              end
+            model.rest_sent(record.order, record.index);
+            if (!record.order.gone_queued)
+              resting.push_back(record.order);
+          end else begin
+            quarantined[record.index] = 1;
+          end
+        end
+        RECORD_DONE: begin
+          if (record.order != null)
+            model.left(record.order);
+        end
+        RECORD_GONE: begin
+          if (record.order != null) begin
+            model.left(record.order);
+            if (!quarantined[record.index])
+              free_index[record.index % 4].push_back(record.index);
+          end
+        end
+        default: ;
+      endcase
+      if (record.injected)
+        model.raise_status(REASON_PROTOCOL, 0, 0, 1);
+    end
+    event_words++;
+  endfunction
+
+  // CANCEL RECEIVER
+  function automatic void cancel_port();
+    bit [63:0] word = cancel_data;
+    if (cancel_valid !== 1'b1)
+      return;
+    cancel_words++;
+    if (trace)
+      $display("[%0d] CANCEL %h", edge_count, word);
+    cancel_log.push_back(word);
+    last_word_edge = edge_count;
+    if (credits_live) begin
+      if (credits_outstanding == 0)
+        fail($sformatf("cancel word %h sent without a credit", word));
+      else
+        credits_outstanding--;
+    end
+    case (word[63:62])
+      WORD_CANCEL: begin
+        Message order = model.cancel(word, edge_count);
+        if (order != null)
+          order_state_cancel(order, word[41:32]);
+        credit_held_for = order;
+      end
+      WORD_SWEEP_DONE: model.sweep_done(word, edge_count + 1);
+      WORD_STATUS: model.status_word(word, edge_count);
+      default: fail($sformatf("cancel word %h has kind 0", word));
+    endcase
+  endfunction
+
+  function automatic void cancel_credits();
+    bit pulse = 0;
+    if (first_credit_pending && !pins_low) begin
+      // The first cycle after a reset gets a credit that the block must ignore, so it is not counted.
+      first_credit_pending = 0;
+      cancel_credit = 1;
+      return;
+    end
+    if (credits_live && credits_outstanding == 0)
+      zero_credit_cycles++;
+    if (credits_live && overgrant && credits_to_grant > 0) begin
+      cancel_credit = 1;
+      credits_to_grant--;
+      credits_granted++;
+      if (credits_outstanding < CREDIT_LIMIT)
+        credits_outstanding++;
+      return;
+    end
+    // A receiver that frees its one buffer only once the GONE of the CANCEL in it has gone out.
+    if (credit_after_gone && credit_held_for != null) begin
+      if (!credit_held_for.left && !credit_held_for.dropped) begin
+        cancel_credit = 0;
+        return;
+      end
+    end
+    if (credits_live && credits_outstanding < credit_cap) begin
+      case (credit_mode)
+        CREDIT_FULL: pulse = 1;
+        CREDIT_RANDOM: pulse = rng.chance(credit_percent);
+        CREDIT_TRICKLE: pulse = edge_count - last_credit_edge >= trickle_period;
+        CREDIT_COUNTED: pulse = credits_to_grant > 0;
+        default: pulse = 0;
+      endcase
+    end
+    cancel_credit = pulse;
+    if (pulse) begin
+      credits_outstanding++;
+      credits_granted++;
+      last_credit_edge = edge_count;
+      if (credit_mode == CREDIT_COUNTED)
+        credits_to_grant--;
+    end
+  endfunction
+
+  // OUTPUT CHECKS
+  function automatic void check_outputs();
+    if ($isunknown({ingress_ready, egress_valid, cancel_valid}))
+      fail($sformatf("unknown control output: ingress_ready %b egress_valid %b cancel_valid %b", ingress_ready,
+                     egress_valid, cancel_valid));
+    if (egress_valid === 1'b1 && $isunknown({egress_data, egress_verdict}))
+      fail("unknown egress_data or egress_verdict while egress_valid is high");
+    if (cancel_valid === 1'b1 && $isunknown(cancel_data))
+      fail("unknown cancel_data while cancel_valid is high");
+    if (pins_low && edge_count >= fall_edge + READY_FALL_EDGES && ingress_ready !== 1'b0)
+      fail("ingress_ready is high from the fifth edge after a reset fell");
+    if (pins_low && edge_count >= fall_edge + VALID_FALL_EDGES && egress_valid !== 1'b0)
+      fail("egress_valid is high from the sixth edge after a reset fell");
+    if (waiting_up && edge_count >= fall_edge + VALID_FALL_EDGES && cancel_valid !== 1'b0)
+      fail("cancel_valid is high during a reset or before credits were granted again");
+    if (quiet_run) begin
+      if (egress_valid !== 1'b0 || cancel_valid !== 1'b0)
+        fail("an output is active in the idle run");
+      if (ingress_ready !== 1'b1)
+        fail("ingress_ready is low in the idle run");
+    end
+  endfunction
+
+  function automatic void block_up_check();
+    longint since = edge_count - release_edge;
+    if (!waiting_up || pins_low)
+      return;
+    if (since >= 1 && since <= 2 && ingress_ready !== 1'b0)
+      fail("ingress_ready is high in the first three cycles after a reset");
+    if (!ready_seen && ingress_ready === 1'b1) begin
+      ready_seen = 1;
+      up_edge = edge_count;
+      held_at_rise = presented;
+    end
+    if (!ready_seen && since == READY_RISE_CYCLES)
+      fail("ingress_ready did not rise within 8 cycles of the reset's end");
+    if (since >= CREDIT_START_CYCLES && (ready_seen || since > READY_RISE_CYCLES)) begin
+      waiting_up = 0;
+      watching = 1;
+      credits_live = 1;
+      credits_outstanding = 0;
+      head_appear_edge = -1;
+      egress_stalled = 0;
+    end
+  endfunction
+
+  // CORE CYCLE
+  always @(negedge core_clk) begin
+    if (!finishing) begin
+      if (watching || edge_count >= fall_edge + VALID_FALL_EDGES)
+        check_outputs();
+      block_up_check();
+      if (watching) begin
+        cancel_port();
+        egress_port();
+      end
+      ingress_port();
+      cancel_credits();
+      book_upkeep();
+      collect_errors();
+      if (error_count >= 20)
+        finish_run();
+    end
+    -> core_tick;
+  end
+
+  // ORDER-STATE CYCLE
+  function automatic void check_event_ready();
+    longint since = os_edge_count - os_release_edge;
+    if ((watching || os_edge_count >= os_fall_edge + READY_FALL_EDGES) && $isunknown(event_ready))
+      fail("event_ready is unknown");
+    if (pins_low && os_edge_count >= os_fall_edge + READY_FALL_EDGES && event_ready !== 1'b0)
+      fail("event_ready is high from the fifth os_clk edge after a reset fell");
+    if (os_waiting) begin
+      if (since >= 1 && since <= 2 && event_ready !== 1'b0)
+        fail("event_ready is high in the first two os_clk cycles after a reset");
+      if (event_ready === 1'b1) begin
+        os_waiting = 0;
+      end else if (since >= EVENT_READY_RISE_CYCLES) begin
+        fail("event_ready did not rise within 10 os_clk cycles of the reset's end");
+        os_waiting = 0;
+      end
+    end
+    if (quiet_run && event_ready !== 1'b1)
+      fail("event_ready is low in the idle run");
+  endfunction
+
+  always @(negedge os_clk) begin
+    if (!finishing) begin
+      check_event_ready();
+      if (resetting) begin
+        event_valid = 0;
+      end else begin
+        if (!word_pending && first_none_word) begin
+          // The first access after a reset is a word of three NONE records, which must change nothing.
+          first_none_word = 0;
+          word_bits = '0;
+          word_records.delete();
+          word_pending = 1;
+        end
+        if (!word_pending)
+          build_word();
+        event_stall = word_pending && event_ready !== 1'b1 ? event_stall + 1 : 0;
+        if (event_stall == 200)
+          fail("event_ready stayed low for 200 os_clk cycles with a word waiting");
+        if (word_pending) begin
+          event_valid = 1;
+          event_data = word_bits;
+          if (event_ready === 1'b1) begin
+            commit_word();
+            word_pending = 0;
+            -> event_sent;
+          end
+        end else begin
+          event_valid = 0;
+        end
+      end
+    end
+    -> os_tick;
+  end
+
+  // RESET SEQUENCES
+  function automatic void reset_fall();
+    resetting = 1;
+    pins_low = 1;
+    waiting_up = 1;
+    ready_seen = 0;
+    os_waiting = 0;
+    fall_edge = edge_count;
+    os_fall_edge = os_edge_count;
+    model.reset_asserted();
+    order_state_restart();
+    credits_live = 0;
+  endfunction
+
+  function automatic void reset_rise(bit core);
+    pins_low = 0;
+    resetting = 0;
+    release_edge = edge_count;
+    os_release_edge = os_edge_count;
+    os_waiting = 1;
+    first_credit_pending = 1;
+    first_none_word = 1;
+    resets_done++;
+    model.reset_released(core);
+  endfunction
+
+  // Both pins are held for the minimum length. A positive lag lowers os_rst_n that long after core_rst_n.
+  task automatic pulse_resets(bit core, bit os, real os_lag_ns = 0.0);
+    real core_delay = (core && os && os_lag_ns < 0.0) ? -os_lag_ns : 0.0;
+    real os_delay = (core && os && os_lag_ns > 0.0) ? os_lag_ns : 0.0;
+    reset_fall();
+    if (trace)
+      $display("[%0d] RESET core %0d os %0d lag %0.2f ns", edge_count, core, os, os_lag_ns);
+    fork
+      if (core) begin
+        if (core_delay > 0.0)
+          #(core_delay);
+        core_rst_n = 0;
+        #(RESET_LENGTH_NS);
+        core_rst_n = 1;
+      end
+      if (os) begin
+        if (os_delay > 0.0)
+          #(os_delay);
+        os_rst_n = 0;
+        #(RESET_LENGTH_NS);
+        os_rst_n = 1;
+      end
+    join
+    reset_rise(core);
+  endtask
+
+  task automatic wait_block_up();
+    longint deadline = edge_count + 40;
+    while (waiting_up && edge_count < deadline)
+      @(core_tick);
+    if (waiting_up)
+      fail("the block did not come up after a reset");
+  endtask
+
+  // Config messages are held back around a reset, because one caught in flight may or may not take effect.
+  task automatic quiet_config();
+    config_blocked = 1;
+    while (presented != null && presented.tag inside {TAG_INSTALL, TAG_RELEASE, TAG_CONFIG})
+      @(core_tick);
+    repeat (12) @(core_tick);
+  endtask
+
+  task automatic reset_block(bit core, bit os, real os_lag_ns = 0.0);
+    quiet_config();
+    #(0.001 + 0.001 * rng.below(900));
+    pulse_resets(core, os, os_lag_ns);
+    wait_block_up();
+    config_blocked = 0;
+  endtask
+
+  task automatic start_block();
+    order_state_restart();
+    #(RESET_LENGTH_NS + 0.001 * rng.below(900));
+    core_rst_n = 1;
+    os_rst_n = 1;
+    reset_rise(1);
+    wait_block_up();
+    latency_from_edge = edge_count;
+  endtask
+
+  // WAITS
+  task automatic cycles(int count);
+    repeat (count) @(core_tick);
+  endtask
+
+  task automatic send(Message message);
+    ingress_queue.push_back(message);
+  endtask
+
+  task automatic wait_accepted(Message message, int limit = 2000);
+    longint deadline = edge_count + limit;
+    while (message.accept_cycle < 0 && edge_count < deadline)
+      @(core_tick);
+    if (message.accept_cycle < 0)
+      fail($sformatf("message with tag %h was not accepted within %0d cycles", message.tag, limit));
+  endtask
+
+  task automatic wait_answered(Message order, int limit = 2000);
+    longint deadline = edge_count + limit;
+    while (!(order.rested || order.left || (order.transferred && order.rejected)) && edge_count < deadline)
+      @(core_tick);
+    if (!(order.rested || order.left || (order.transferred && order.rejected)))
+      fail($sformatf("order %h was not answered within %0d cycles", order.handle, limit));
+  endtask
+
+  task automatic wait_left(Message order, int limit = 2000);
+    longint deadline = edge_count + limit;
+    while (!order.left && edge_count < deadline)
+      @(core_tick);
+    if (!order.left)
+      fail($sformatf("the GONE of order %h was not sent within %0d cycles", order.handle, limit));
+  endtask
+
+  task automatic wait_sweep_done(Action action, int limit = 4000);
+    longint deadline = edge_count + limit;
+    while (action != null && !action.ended && edge_count < deadline)
+      @(core_tick);
+    if (action != null && !action.ended)
+      fail($sformatf("no SWEEP_DONE for slot %0d within %0d cycles", action.slot, limit));
+  endtask
+
+  task automatic wait_ingress_empty(int limit = 4000);
+    longint deadline = edge_count + limit;
+    while ((ingress_queue.size() > 0 || presented != null) && edge_count < deadline)
+      @(core_tick);
+    if (ingress_queue.size() > 0 || presented != null)
+      fail("ingress messages still waiting at the end of a phase");
+  endtask
+
+  task automatic wait_book_settled(int limit = 3000);
+    longint deadline = edge_count + limit;
+    wait_ingress_empty(limit);
+    while ((model.expected.size() > 0 || answer_queue.size() > 0 || word_pending || gone_queue.size() > 0)
+           && edge_count < deadline)
+      @(core_tick);
+    if (model.expected.size() > 0 || answer_queue.size() > 0 || word_pending || gone_queue.size() > 0)
+      fail($sformatf("traffic did not settle: %0d on egress, %0d unanswered, %0d GONE waiting", model.expected.size(),
+                     answer_queue.size(), gone_queue.size()));
+  endtask
+
+  task automatic drain(int limit = 6000);
+    longint deadline;
+    traffic_on = 0;
+    egress_mode = EGRESS_READY;
+    credit_mode = CREDIT_FULL;
+    answers_paused = 0;
+    wait_book_settled(limit);
+    deadline = edge_count + limit;
+    while (model.sweeping.size() > 0 && edge_count < deadline)
+      @(core_tick);
+    if (model.sweeping.size() > 0)
+      fail($sformatf("%0d cancel-alls never sent SWEEP_DONE, the first in slot %0d", model.sweeping.size(),
+                     model.sweeping[0].slot));
+    cycles(40);
+  endtask
+
+  task automatic install(int slot, bit kind, scope_t scope, output Action action);
+    Message message = install_message(slot, kind, scope);
+    send(message);
+    wait_accepted(message);
+    action = model.slot_action[slot];
+    if (action != null && action.seq != message.seq)
+      action = null;
+  endtask
+
+  // Orders of one key rest or leave before the next phase begins.
+  task automatic place_orders(key_t key, int count, ref Message placed[$]);
+    for (int i = 0; i < count; i++) begin
+      Message order = order_message(key);
+      placed.push_back(order);
+      send(order);
+    end
+  endtask
+
+  function automatic int free_row();
+    for (int row = 0; row < 256; row++) begin
+      bit all = 1;
+      for (int b = 0; b < 4; b++) begin
+        bit found = 0;
+        for (int i = 0; i < free_index[b].size(); i++)
+          if (free_index[b][i] == row * 4 + b)
+            found = 1;
+        all &= found;
+      end
+      if (all)
+        return row;
+    end
+    return -1;
+  endfunction
+
+  function automatic void set_random_traffic(int installs, int releases, int configs, int others);
+    mix_install = installs;
+    mix_release = releases;
+    mix_config = configs;
+    mix_other = others;
+  endfunction
+
+  // SWEEP BOUND
+  // Every other word on the cancel port and every cycle without a credit may add a cycle to the bound.
+  int words_at_install = 0;
+  int zero_at_install = 0;
+
+  task automatic install_timed(int slot, scope_t scope, output Action action);
+    install(slot, CANCEL_ALL, scope, action);
+    words_at_install = cancel_words;
+    zero_at_install = zero_credit_cycles;
+  endtask
+
+  function automatic void check_sweep_bound(Action action, int walk_cycles, string what);
+    longint allowed;
+    if (action == null || !action.ended)
+      return;
+    allowed = SWEEP_START_CYCLES + walk_cycles + (cancel_words - words_at_install - 1) + (zero_credit_cycles - zero_at_install);
+    if (action.end_cycle - action.accept_cycle > allowed)
+      fail($sformatf("%s: SWEEP_DONE of slot %0d came %0d cycles after its INSTALL, the bound is %0d", what, action.slot,
+                     action.end_cycle - action.accept_cycle, allowed));
+    else
+      $display("SWEEP %s slot %0d took %0d cycles, bound %0d", what, action.slot, action.end_cycle - action.accept_cycle, allowed);
+  endfunction
+
+  // RUN: WORKLOAD
+  // The stream counts edges from the first edge at which its first NEW order is presented up to the edge that
+  // accepts its last. The verdict latency counts edges from the first edge at which a message is presented with
+  // ingress_valid high to the edge at which egress_valid first shows it, which is the egress register load.
+  task automatic run_workload();
+    Action sweep;
+    Action blocker;
+    Message stream[$];
+    longint first_edge;
+    longint last_edge;
+    int stream_length = 2400;
+    watchdog_cycles = 12000;
+    start_block();
+    latency_check = 1;
+    answer_delay_max = 2;
+    rest_percent = 60;
+    book_target = 420;
+    set_random_traffic(3, 2, 1, 8);
+    cancel_all_limit = 1;
+    traffic_on = 1;
+    generate_budget = 700;
+    while (generate_budget != 0)
+      cycles(1);
+    traffic_on = 0;
+    wait_ingress_empty();
+
+    // R5 R11 S5 back-to-back stream on rotating banks, three records a word, with a sweep running
+    install(6, BLOCK_NEW, scope_of(-1, 2), blocker);
+    install(5, CANCEL_ALL, scope_of(1, -1), sweep);
+    for (int i = 0; i < stream_length; i++) begin
+      Message order = order_message(random_key());
+      stream.push_back(order);
+      send(order);
+    end
+    wait_accepted(stream[stream_length - 1], 4 * stream_length);
+    first_edge = stream[0].present_cycle;
+    last_edge = stream[stream_length - 1].accept_cycle;
+    $display("FIGURE order_rate_pct %0d", (100 * stream_length) / int'(last_edge - first_edge + 1));
+    wait_sweep_done(sweep);
+    send(release_message(6));
+    drain();
+    $display("FIGURE verdict_latency_cycles %0d", worst_latency);
+  endtask
+
+  // RUN: IDLE
+  task automatic run_idle();
+    Message order;
+    watchdog_cycles = 6000;
+    start_block();
+    latency_check = 1;
+    cycles(40);
+    quiet_run = 1;
+    cycles(3000);
+    quiet_run = 0;
+
+    // R10 first order after idle
+    order = order_message(random_key());
+    send(order);
+    wait_answered(order, 200);
+    drain();
+  endtask
+
+  // RUN: RANDOM MIX
+  task automatic run_random_mix();
+    watchdog_cycles = 16000;
+    start_block();
+    set_random_traffic(6, 4, 3, 8);
+    cancel_all_limit = 4;
+    egress_mode = EGRESS_RANDOM;
+    credit_mode = CREDIT_RANDOM;
+    credit_percent = 40;
+    answer_delay_max = 12;
+    pack_random = 1;
+    none_percent = 15;
+    gone_percent = 25;
+    book_target = 300;
+    bank_policy = BANKS_RANDOM;
+    traffic_on = 1;
+    traffic_percent = 85;
+    for (int phase = 0; phase < 6; phase++) begin
+      cycles(900);
+
+      // credit starvation
+      credit_mode = CREDIT_NONE;
+      cycles(300);
+      credit_mode = phase % 2 ? CREDIT_RANDOM : CREDIT_TRICKLE;
+      trickle_period = 3;
+      bank_policy = phase % 2 ? BANKS_ROTATE : BANKS_RANDOM;
+    end
+    drain();
+  endtask
+
+  // RUN: CORE RESET
+  task automatic run_core_reset();
+    Action blocker;
+    Action sweep;
+    Message first;
+    Message report;
+    watchdog_cycles = 9000;
+    start_block();
+    set_random_traffic(4, 3, 2, 6);
+    egress_mode = EGRESS_RANDOM;
+    gone_percent = 10;
+    install(3, BLOCK_NEW, scope_of(2, -1), blocker);
+    traffic_on = 1;
+    cycles(400 + rng.below(600));
+    install(7, CANCEL_ALL, scope_of(-1, 1), sweep);
+    cycles(60);
+
+    // R9 R10 core reset alone mid-traffic, then an access on every port in its first cycle
+    quiet_config();
+    first = order_message(key_of(2, 0, 0, 0));
+    fork
+      begin
+        #(0.001 + 0.001 * rng.below(900));
+        pulse_resets(1, 0);
+      end
+      begin
+        cycles(2);
+        traffic_on = 0;
+        cycles(6);
+        ingress_queue.push_front(first);
+      end
+    join
+    credit_mode = CREDIT_NONE;
+    wait_block_up();
+    wait_accepted(first, 10);
+    if (held_at_rise == null)
+      fail("bench: no message was waiting when ingress_ready rose");
+    else if (held_at_rise.accept_cycle != up_edge + 1)
+      fail($sformatf("the message waiting at the reset's end was accepted in cycle %0d, ingress_ready rose after edge %0d",
+                     held_at_rise.accept_cycle, up_edge));
+    wait_answered(first, 200);
+    if (first.verdict != 0)
+      fail("the slot table survived core_rst_n");
+    config_blocked = 0;
+
+    // the credit of the first cycle is ignored, and the sticky bits are clear
+    model.status_exact = 1;
+    report = config_message(0, 1);
+    send(report);
+    wait_accepted(report);
+    cycles(30);
+    credit_mode = CREDIT_FULL;
+    cycles(30);
+    model.status_exact = 0;
+    traffic_on = 1;
+    cycles(600);
+
+    // core reset during a sweep
+    install(7, CANCEL_ALL, scope_of(-1, -1), sweep);
+    cycles(120);
+    reset_block(1, 0);
+    install(7, BLOCK_NEW, scope_of(4, 4), blocker);
+    cycles(600);
+    drain();
+  endtask
+
+  // Reset when an event word has just been written into the FIFO, one core cycle later for each offset.
+  task automatic reset_in_transfer(bit core, bit os, int offset, real os_lag_ns);
+    quiet_config();
+    @(event_sent);
+    @(os_clk);
+    repeat (offset) @(core_tick);
+    #(0.001 + 0.001 * rng.below(900));
+    pulse_resets(core, os, os_lag_ns);
+    wait_block_up();
+    config_blocked = 0;
+  endtask
+
+  task automatic wait_sweeps_over(int limit = 3000);
+    longint deadline = edge_count + limit;
+    while (model.sweeping.size() > 0 && edge_count < deadline)
+      @(core_tick);
+    if (model.sweeping.size() > 0)
+      fail($sformatf("%0d cancel-alls did not end within %0d cycles", model.sweeping.size(), limit));
+  endtask
+
+  // RUN: OS RESET
+  task automatic run_os_reset();
+    Action blocker;
+    Action first_sweep;
+    Action waiting_sweep;
+    Action broad_sweep;
+    Message placed[$];
+    Message report;
+    Message probe;
+    watchdog_cycles = 12000;
+    start_block();
+    set_random_traffic(4, 3, 2, 6);
+    gone_percent = 8;
+    install(9, BLOCK_NEW, scope_of(3, -1), blocker);
+    traffic_on = 1;
+    cycles(600);
+    traffic_on = 0;
+    wait_book_settled();
+    wait_sweeps_over();
+    place_orders(key_of(6, 2, 1, 0), 40, placed);
+    wait_book_settled();
+
+    // sticky bit raised before the reset
+    send(config_message(1, 0));
+    send(install_message(9, CANCEL_ALL, scope_of(0, 0)));
+    cycles(30);
+
+    // S1 due store held by a cancel-all that waits to start
+    credit_mode = CREDIT_NONE;
+    answers_paused = 1;
+    rest_percent = 100;
+    place_orders(key_of(4, 1, 1, 0), 20, placed);
+    cycles(40);
+    install(12, CANCEL_ALL, scope_of(4, -1), first_sweep);
+    cycles(10);
+    answers_paused = 0;
+    cycles(60);
+    answers_paused = 1;
+    place_orders(key_of(5, 1, 1, 1), 14, placed);
+    cycles(40);
+    install(13, CANCEL_ALL, scope_of(5, -1), waiting_sweep);
+    install(14, CANCEL_ALL, scope_of(6, -1), broad_sweep);
+    cycles(40);
+
+    // S2 R9 os reset alone mid-traffic and during sweeps
+    traffic_on = 1;
+    set_random_traffic(0, 0, 0, 6);
+    cycles(20);
+    reset_block(0, 1);
+    answers_paused = 0;
+    credit_mode = CREDIT_FULL;
+    rest_percent = 60;
+    probe = order_message(key_of(3, 5, 9, 1));
+    ingress_queue.push_front(probe);
+    wait_answered(probe, 100);
+    if (!probe.rejected)
+      fail("the block-new in slot 9 did not survive os_rst_n");
+    wait_sweep_done(first_sweep, 1500);
+    wait_sweep_done(waiting_sweep, 1500);
+    wait_sweep_done(broad_sweep, 1500);
+    traffic_on = 0;
+    wait_ingress_empty();
+    model.status_exact = 1;
+    report = config_message(0, 1);
+    send(report);
+    wait_accepted(report);
+    cycles(40);
+    model.status_exact = 0;
+
+    // os reset in the middle of a walk
+    set_random_traffic(4, 3, 2, 6);
+    traffic_on = 1;
+    cycles(300);
+    install(15, CANCEL_ALL, scope_of(-1, 2), broad_sweep);
+    cycles(130);
+    reset_block(0, 1);
+    wait_sweep_done(broad_sweep, 1500);
+
+    // os reset in each cycle of an event transfer
+    for (int offset = 0; offset < 7; offset++) begin
+      cycles(100 + rng.below(200));
+      reset_in_transfer(0, 1, offset, 0.0);
+      cycles(40);
+    end
+    drain();
+  endtask
+
+  // RUN: BOTH RESETS
+  task automatic run_both_resets();
+    Action sweep;
+    real lags[8] = '{0.0, 0.0, 3.1, -3.1, 7.7, -7.7, 9.9, -9.9};
+    watchdog_cycles = 9000;
+    start_block();
+    set_random_traffic(5, 3, 2, 6);
+    egress_mode = EGRESS_RANDOM;
+    answer_delay_max = 6;
+    gone_percent = 10;
+    cancel_all_limit = 3;
+
+    // together and overlapping in either order, in each cycle of an event transfer, from random states
+    for (int offset = 0; offset < 8; offset++) begin
+      traffic_on = 1;
+      cycles(100 + rng.below(300));
+      reset_in_transfer(1, 1, offset, lags[offset]);
+      if (offset % 3 == 0) begin
+        install(20 + offset, CANCEL_ALL, scope_of(rng.below(6), -1), sweep);
+        wait_sweep_done(sweep, 1200);
+      end
+      cycles(80);
+    end
+    drain();
+  endtask
+
+  // RUN: INSTALL BURST
+  task automatic install_burst(int first_slot, int firm_base, int cancel_alls);
+    for (int i = 0; i < 8 - cancel_alls; i++)
+      send(install_message(first_slot + i, BLOCK_NEW, scope_of(firm_base + 10 + i, -1)));
+    for (int i = 8 - cancel_alls; i < 8; i++)
+      send(install_message(first_slot + i, CANCEL_ALL, scope_of(firm_base + i - 4, -1)));
+  endtask
+
+  task automatic burst_orders(int firm_base, int cancel_alls, int count, ref Message stream[$]);
+    for (int i = 0; i < count; i++) begin
+      int pick = i % 10;
+      Message order = order_message(pick < 8 - cancel_alls ? key_of(firm_base + 10 + pick, i % 8, i % 16, i % 2) :
+                                pick < 8 ? key_of(firm_base + pick - 4, i % 8, i % 16, i % 2) : random_key());
+      stream.push_back(order);
+      send(order);
+    end
+  endtask
+
+  task automatic run_install_burst();
+    Message placed[$];
+    Message stream[$];
+    Message refused;
+    Message beyond[$];
+    longint burst_start;
+    watchdog_cycles = 7000;
+    start_block();
+    latency_check = 1;
+    for (int firm = 30; firm < 34; firm++)
+      place_orders(key_of(firm, firm % 8, firm % 16, firm % 2), 12, placed);
+    wait_book_settled();
+    cycles(140);
+
+    // R7 S6 eight INSTALLs back to back, four of them cancel-alls, with orders right behind
+    install_burst(0, 30, 4);
+    burst_orders(30, 4, 120, stream);
+    wait_accepted(stream[stream.size() - 1], 400);
+    for (int i = 0; i < 4; i++)
+      send(release_message(i));
+    wait_sweeps_over();
+    cycles(130);
+
+    // R7 S6 eight block-new INSTALLs every 128 cycles, with orders between
+    for (int burst = 0; burst < 2; burst++) begin
+      burst_start = edge_count;
+      install_burst(16 + 8 * burst, 50 + 10 * burst, 0);
+      burst_orders(50 + 10 * burst, 0, 110, stream);
+      for (int i = 0; i < 8; i++)
+        send(release_message(16 + 8 * burst + i));
+      while (edge_count < burst_start + 128)
+        cycles(1);
+    end
+    wait_book_settled();
+    cycles(140);
+
+    // P1 a refused INSTALL, and a RELEASE of a compiling block-new right behind a NEW in its scope
+    model.status_exact = 1;
+    send(install_message(16, BLOCK_NEW, scope_of(60, -1)));
+    refused = install_message(16, CANCEL_ALL, scope_of(0, -1));
+    send(refused);
+    wait_accepted(refused);
+    cycles(30);
+    model.status_exact = 0;
+    send(install_message(30, BLOCK_NEW, scope_of(70, -1)));
+    send(order_message(key_of(70, 1, 1, 1)));
+    send(release_message(30));
+    for (int i = 0; i < 20; i++)
+      send(order_message(key_of(70, i, i, i % 2)));
+    send(release_message(16));
+    wait_book_settled();
+    cycles(140);
+
+    // a burst beyond the limit closes the ingress until a compile register frees
+    latency_check = 0;
+    for (int i = 0; i < 10; i++) begin
+      Message message = install_message(40 + i, BLOCK_NEW, scope_of(80 + i, -1));
+      beyond.push_back(message);
+      send(message);
+      send(order_message(key_of(80 + i, 0, 0, 0)));
+    end
+    wait_book_settled();
+    if (beyond[9].accept_cycle - beyond[0].accept_cycle < 100)
+      fail($sformatf("the tenth INSTALL of a burst was accepted %0d cycles after the first, before a compile register freed",
+                     beyond[9].accept_cycle - beyond[0].accept_cycle));
+    for (int i = 0; i < 10; i++)
+      send(release_message(40 + i));
+    drain();
+  endtask
+
+  // RUN: SWEEP RACES
+  task automatic run_sweep_races();
+    Message placed[$];
+    Message row_orders[$];
+    Message probe;
+    Action firm_sweep;
+    Action trader_sweep;
+    Action same[3];
+    Action empty_sweep;
+    int row;
+    watchdog_cycles = 14000;
+    start_block();
+    rest_percent = 100;
+    place_orders(key_of(5, 1, 3, 0), 30, placed);
+    place_orders(key_of(2, 9, 4, 1), 30, placed);
+    wait_book_settled();
+
+    // R3 a row of four orders in both scopes
+    for (int r = 0; r < 3; r++) begin
+      row = free_row();
+      for (int b = 0; b < 4; b++)
+        forced_index.push_back(row * 4 + b);
+      place_orders(key_of(5, 9, r, r % 2), 4, row_orders);
+      wait_book_settled();
+    end
+    rest_percent = 60;
+    place_orders(key_of(5, 9, 7, 1), 20, placed);
+    wait_book_settled();
+
+    gone_percent = 30;
+    // R3 R6 two overlapping cancel-alls, with GONEs during the sweep
+    install(2, CANCEL_ALL, scope_of(5, -1), firm_sweep);
+    install(1, CANCEL_ALL, scope_of(-1, 9), trader_sweep);
+
+    // R8 INSTALL into a sweeping slot, RELEASE of a sweeping slot
+    model.status_exact = 1;
+    send(install_message(2, BLOCK_NEW, scope_of(7, 7)));
+    cycles(20);
+    send(release_message(1));
+    cycles(20);
+    model.status_exact = 0;
+
+    // S4 P1 orders in scope right across the SWEEP_DONE
+    while (!firm_sweep.ended && edge_count < firm_sweep.accept_cycle + 3000) begin
+      if (ingress_queue.size() < 2)
+        send(order_message(key_of(5, rng.below(12), rng.below(8), rng.below(2))));
+      cycles(1);
+    end
+    for (int i = 0; i < 12; i++)
+      send(order_message(key_of(5, i, i, i % 2)));
+    wait_sweep_done(firm_sweep);
+    wait_sweep_done(trader_sweep);
+    foreach (row_orders[i])
+      if (row_orders[i].cancels == 0 && !row_orders[i].left)
+        fail($sformatf("row order %h at index %0d was never cancelled", row_orders[i].handle, row_orders[i].index));
+    gone_percent = 0;
+    wait_book_settled();
+
+    // overlapping cancel-alls of one scope
+    place_orders(key_of(3, 3, 3, 0), 40, placed);
+    wait_book_settled();
+    gone_percent = 20;
+    for (int i = 0; i < 3; i++) begin
+      install(40 + i, CANCEL_ALL, scope_of(3, -1), same[i]);
+      cycles(30 + 40 * i);
+    end
+    for (int i = 0; i < 3; i++)
+      wait_sweep_done(same[i]);
+    gone_percent = 0;
+
+    // a cancel-all that covers nothing
+    install_timed(43, scope_of(100, 200), empty_sweep);
+    wait_sweep_done(empty_sweep, 600);
+    check_sweep_bound(empty_sweep, SWEEP_QUIET_CYCLES, "empty scope");
+    drain();
+  endtask
+
+  // RUN: WINDOW RACES
+  task automatic run_window_races();
+    Message placed[$];
+    Message held;
+    Message order;
+    Action action;
+    Action second;
+    longint accepted_before;
+    Message x;
+    Message y;
+    Message z;
+    Action busy;
+    int index;
+    watchdog_cycles = 14000;
+    credit_cap = 1;
+    credit_after_gone = 1;
+    start_block();
+    rest_percent = 100;
+
+    // M1 S1 the receiver's one buffer is freed only by the GONE of the CANCEL in it
+    x = order_message(key_of(13, 0, 0, 0));
+    send(x);
+    wait_answered(x);
+    answers_paused = 1;
+    y = order_message(key_of(13, 0, 1, 0));
+    z = order_message(key_of(13, 0, 2, 0));
+    send(y);
+    send(z);
+    cycles(20);
+    install(58, CANCEL_ALL, scope_of(13, -1), action);
+    cycles(20);
+    answer_budget = 1;
+    answers_paused = 0;
+    wait_answered(y);
+    gone_now(y);
+    wait_left(y);
+    forced_index.push_back(y.index);
+    answer_budget = -1;
+    wait_sweep_done(action, 2000);
+    if (x.cancels != 1 || y.cancels != 1 || z.cancels != 1)
+      fail($sformatf("M1: CANCELs for X, Y, Z were %0d %0d %0d, expected one each", x.cancels, y.cancels, z.cancels));
+    else if (z.index != y.index)
+      fail("bench: Z did not reuse Y's index");
+    credit_cap = CREDIT_LIMIT;
+    credit_after_gone = 0;
+    wait_book_settled();
+
+    // R1 order held on egress while its cancel-all starts
+    for (int answer = 0; answer < 2; answer++) begin
+      rest_percent = answer == 0 ? 100 : 0;
+      egress_mode = EGRESS_HELD;
+      held = order_message(key_of(8, 1, 2, 0));
+      send(held);
+      cycles(3);
+      install(3 + answer, CANCEL_ALL, scope_of(8, -1), action);
+      cycles(60);
+      egress_mode = EGRESS_READY;
+      wait_answered(held);
+      wait_sweep_done(action);
+      if (answer == 0 && held.cancels == 0)
+        fail("R1: the held order was never cancelled");
+    end
+    rest_percent = 100;
+
+    // R2 S1 a full window in scope, and the due store full
+    answers_paused = 1;
+    credit_mode = CREDIT_NONE;
+    place_orders(key_of(10, 2, 2, 1), 30, placed);
+    cycles(50);
+    install(4, CANCEL_ALL, scope_of(10, -1), action);
+    cycles(20);
+    answers_paused = 0;
+    cycles(80);
+    answers_paused = 1;
+    place_orders(key_of(11, 2, 2, 1), 10, placed);
+    cycles(40);
+    install(5, CANCEL_ALL, scope_of(11, -1), second);
+    cycles(20);
+
+    // event processing goes on with no credits
+    answers_paused = 0;
+    accepted_before = model.orders_accepted;
+    for (int i = 0; i < 120; i++)
+      send(order_message(key_of(12, i % 8, i % 16, i % 2)));
+    cycles(400);
+    if (model.orders_accepted - accepted_before < 100)
+      fail("orders stopped flowing while the cancel port had no credits");
+    if (action.ended || second.ended)
+      fail("a sweep ended while its CANCELs had no credits");
+    credit_mode = CREDIT_TRICKLE;
+    trickle_period = 4;
+    wait_sweep_done(action);
+    wait_sweep_done(second);
+    credit_mode = CREDIT_FULL;
+    wait_book_settled();
+
+    // R4 P3 pop and start in one cycle, with another context busy
+    for (int delay = 0; delay < 14; delay++) begin
+      answer_delay_min = delay;
+      answer_delay_max = delay;
+      install(60 + delay % 2, CANCEL_ALL, scope_of(120, 250), busy);
+      order = order_message(key_of(12, 100 + delay, 5, 0));
+      send(order);
+      install(50 + delay % 4, CANCEL_ALL, scope_of(12, 100 + delay), action);
+      wait_sweep_done(action);
+      wait_sweep_done(busy);
+      if (order.cancels != 1)
+        fail($sformatf("R4: order answered %0d cycles after egress got %0d CANCELs, expected exactly one", delay,
+                       order.cancels));
+      cycles(5 + delay % 3);
+    end
+    answer_delay_min = 0;
+    answer_delay_max = 2;
+
+    // P2 GONE and REST of one index while a lane read of it may be in flight
+    for (int offset = 0; offset < 6; offset++) begin
+      x = order_message(key_of(15, 0, offset, 0));
+      y = order_message(key_of(15, 1, offset, 0));
+      index = take_from_bank(offset % 4);
+      free_index[offset % 4].push_front(index);
+      answers_paused = 1;
+      send(x);
+      send(y);
+      cycles(20);
+      forced_index.push_back(index);
+      answer_budget = 1;
+      install(56, CANCEL_ALL, scope_of(15, 0), action);
+      cycles(offset);
+      answers_paused = 0;
+      wait_answered(x);
+      gone_now(x);
+      wait_left(x);
+      forced_index.push_back(index);
+      answer_budget = -1;
+      wait_answered(y);
+      install(57, CANCEL_ALL, scope_of(15, 1), second);
+      wait_sweep_done(action);
+      wait_sweep_done(second);
+      if (y.cancels != 1 || x.cancels > 1)
+        fail($sformatf("P2: order Y at index %0d got %0d CANCELs, X got %0d", index, y.cancels, x.cancels));
+      cycles(10);
+    end
+    drain();
+  endtask
+
+  // RUN: STATUS
+  task automatic send_settled(Message message, int settle = 40);
+    send(message);
+    wait_accepted(message);
+    cycles(settle);
+  endtask
+
+  task automatic inject(bit [1:0] kind, int index);
+    Record bad = new();
+    bad.kind = kind;
+    bad.index = index;
+    bad.injected = 1;
+    injected_queue.push_back(bad);
+    cycles(60);
+  endtask
+
+  task automatic run_status();
+    Action blocker;
+    Action sweep;
+    Message placed[$];
+    Message order;
+    Message victim;
+    int index;
+    int words_before;
+    watchdog_cycles = 9000;
+    start_block();
+    model.status_exact = 1;
+    rest_percent = 100;
+
+    // S3 R8 reports and refusals
+    send_settled(config_message(0, 1));
+    install(11, BLOCK_NEW, scope_of(1, 1), blocker);
+    send_settled(install_message(11, BLOCK_NEW, scope_of(2, 2)));
+    place_orders(key_of(7, 7, 7, 0), 40, placed);
+    wait_book_settled();
+    install(12, CANCEL_ALL, scope_of(7, -1), sweep);
+    send_settled(release_message(12));
+    send_settled(install_message(12, CANCEL_ALL, scope_of(7, -1)));
+    send_settled(release_message(13));
+    send_settled(config_message(0, 1));
+    send_settled(config_message(1, 0));
+    send_settled(config_message(0, 1));
+    wait_sweep_done(sweep);
+
+    // S3 each protocol error
+    inject(RECORD_DONE, 0);
+    inject(RECORD_REST, 0);
+
+    bad_check_next = 1;
+    order = order_message(key_of(9, 9, 9, 1));
+    send(order);
+    wait_answered(order);
+    cycles(60);
+    order = order_message(key_of(9, 9, 9, 0));
+    send(order);
+    wait_answered(order);
+    cycles(20);
+    install(15, CANCEL_ALL, scope_of(9, 9), sweep);
+    wait_sweep_done(sweep);
+    wait_book_settled();
+
+    index = take_from_bank(2);
+    free_index[2].push_back(index);
+    inject(RECORD_GONE, index);
+
+    victim = order_message(key_of(9, 8, 9, 1));
+    send(victim);
+    wait_answered(victim);
+    replace_index = victim.index;
+    order = order_message(key_of(9, 8, 9, 0));
+    send(order);
+    wait_answered(order);
+    cycles(60);
+    install(17, CANCEL_ALL, scope_of(9, 8), sweep);
+    wait_sweep_done(sweep);
+    if (order.cancels != 1 || victim.cancels != 0)
+      fail("the order that replaced another in its shadow entry was not the one cancelled");
+    wait_book_settled();
+
+    // both bits in one CONFIG clear first
+    send_settled(config_message(1, 1));
+    send_settled(config_message(0, 1));
+
+    // STATUS ahead of waiting CANCELs, and status_lost
+    place_orders(key_of(8, 8, 8, 0), 45, placed);
+    wait_book_settled();
+    credit_mode = CREDIT_NONE;
+    install(16, CANCEL_ALL, scope_of(8, -1), sweep);
+    cycles(400);
+    if (credits_outstanding != 0)
+      fail($sformatf("%0d credits left unused while CANCELs were waiting", credits_outstanding));
+    model.status_exact = 0;
+    send(install_message(11, BLOCK_NEW, scope_of(3, 3)));
+    send(install_message(11, CANCEL_ALL, scope_of(3, 3)));
+    cycles(30);
+    words_before = cancel_log.size();
+    credit_mode = CREDIT_COUNTED;
+    credits_to_grant = 1;
+    cycles(20);
+    if (cancel_log.size() != words_before + 1 || cancel_log[words_before][63:62] != WORD_STATUS)
+      fail("the STATUS word did not go ahead of the waiting CANCELs");
+    else if (cancel_log[words_before][19:16] != 4'b1001)
+      fail($sformatf("the held STATUS word carries sticky bits %b, expected 1001", cancel_log[words_before][19:16]));
+    credit_mode = CREDIT_FULL;
+    wait_sweep_done(sweep);
+    model.sticky |= STICKY_LOST;
+    model.status_exact = 1;
+    send_settled(config_message(0, 1));
+    send_settled(config_message(1, 0));
+    send(release_message(11));
+    model.status_exact = 0;
+    drain();
+  endtask
+
+  // RUN: CREDITS
+  task automatic run_credits();
+    Message placed[$];
+    Action sweeps[2];
+    Action sweep;
+    Action earlier;
+    Action later;
+    Message covered;
+    int words_before;
+    int granted_before;
+    longint accepted_before;
+    longint given_edge;
+    watchdog_cycles = 11000;
+    credit_mode = CREDIT_NONE;
+    start_block();
+    rest_percent = 100;
+    book_target = 0;
+
+    // P4 a CANCEL queued for an earlier cancel-all also covers a later one
+    covered = order_message(key_of(17, 2, 2, 0));
+    send(covered);
+    wait_answered(covered);
+    install(33, CANCEL_ALL, scope_of(17, -1), earlier);
+    cycles(300);
+    install(34, CANCEL_ALL, scope_of(17, 2), later);
+    place_orders(key_of(1, 1, 1, 0), 60, placed);
+    place_orders(key_of(2, 2, 2, 1), 60, placed);
+    wait_book_settled();
+    rest_percent = 60;
+    install(30, CANCEL_ALL, scope_of(1, -1), sweeps[0]);
+    install(31, CANCEL_ALL, scope_of(-1, 2), sweeps[1]);
+
+    // R2 S1 zero credits for a long time while events go on
+    accepted_before = model.orders_accepted;
+    set_random_traffic(0, 0, 0, 6);
+    traffic_on = 1;
+    cycles(2000);
+    if (cancel_words != 0)
+      fail($sformatf("%0d cancel words left with no credit granted", cancel_words));
+    if (model.orders_accepted - accepted_before < 1200)
+      fail("orders stopped flowing while the cancel port had no credits");
+    traffic_on = 0;
+    wait_book_settled();
+
+    // single credits, spent no earlier than three cycles on
+    credit_mode = CREDIT_COUNTED;
+    for (int i = 0; i < 8; i++) begin
+      words_before = cancel_words;
+      credits_to_grant = 1;
+      cycles(1);
+      given_edge = edge_count;
+      cycles(20);
+      if (cancel_words != words_before + 1)
+        fail($sformatf("one credit gave %0d words", cancel_words - words_before));
+      else if (last_word_edge - given_edge < 3)
+        fail($sformatf("a credit given in cycle %0d was spent in cycle %0d", given_edge + 1, last_word_edge + 1));
+    end
+
+    // trickle, with credits given in the cycles that words are sent
+    traffic_on = 1;
+    credit_mode = CREDIT_TRICKLE;
+    trickle_period = 30;
+    words_before = cancel_words;
+    granted_before = credits_granted;
+    cycles(1200);
+    if (cancel_words - words_before < credits_granted - granted_before - 1)
+      fail($sformatf("%0d credits granted in the trickle but only %0d words sent", credits_granted - granted_before,
+                     cancel_words - words_before));
+    credit_mode = CREDIT_RANDOM;
+    credit_percent = 20;
+    cycles(300);
+    traffic_on = 0;
+    credit_mode = CREDIT_FULL;
+    wait_sweep_done(sweeps[0]);
+    wait_sweep_done(sweeps[1]);
+    wait_sweep_done(earlier);
+    wait_sweep_done(later);
+    if (covered.cancels != 1)
+      fail($sformatf("P4: the order in both scopes got %0d CANCELs", covered.cancels));
+    wait_book_settled();
+
+    // credit count at 31, with surplus credits dropped
+    credit_mode = CREDIT_NONE;
+    cycles(100);
+    rest_percent = 100;
+    place_orders(key_of(3, 1, 1, 0), 70, placed);
+    wait_book_settled();
+    if (credits_outstanding != CREDIT_LIMIT)
+      fail($sformatf("bench: %0d credits outstanding before the surplus", credits_outstanding));
+    overgrant = 1;
+    credits_to_grant = 12;
+    cycles(20);
+    overgrant = 0;
+    words_before = cancel_words;
+    install(32, CANCEL_ALL, scope_of(3, -1), sweep);
+    cycles(500);
+    if (cancel_words - words_before != CREDIT_LIMIT)
+      fail($sformatf("the block sent %0d words on a full credit count, expected %0d", cancel_words - words_before,
+                     CREDIT_LIMIT));
+    credit_mode = CREDIT_FULL;
+    wait_sweep_done(sweep);
+    drain();
+  endtask
+
+  // RUN: EVENT BANKS
+  task automatic run_event_banks();
+    Message placed[$];
+    Action sweep;
+    int policies[3] = '{BANKS_ONE, BANKS_PAIRS, BANKS_ONE};
+    watchdog_cycles = 12000;
+    start_block();
+    rest_percent = 100;
+    protected_firm = 20;
+    place_orders(key_of(20, 1, 1, 0), 200, placed);
+    wait_book_settled();
+
+    // S5 R6 REST streams that hold one lane
+    for (int round = 0; round < 3; round++) begin
+      bank_policy = policies[round];
+      fixed_bank = round;
+      book_target = 160;
+      for (int i = 0; i < 900; i++)
+        send(order_message(key_of(21 + round, i % 8, i % 16, i % 2)));
+      cycles(150);
+      install_timed(8 + round, scope_of(20, -1), sweep);
+      wait_sweep_done(sweep, 2000);
+      check_sweep_bound(sweep, SWEEP_LOADED_CYCLES, round == 1 ? "bank pairs" : "one bank");
+      wait_book_settled();
+      bank_policy = BANKS_ROTATE;
+      place_orders(key_of(20, 2, 2, 1), 60, placed);
+      wait_book_settled();
+    end
+
+    // R5 a REST that waits for its bank, ahead of a NONE record and a DONE
+    bank_policy = BANKS_ONE;
+    fixed_bank = 0;
+    pack_random = 1;
+    pack_limit = 2;
+    none_percent = 100;
+    rest_percent = 50;
+    install_timed(13, scope_of(20, -1), sweep);
+    for (int i = 0; i < 400; i++)
+      send(order_message(key_of(24, i % 8, i % 16, i % 2)));
+    wait_sweep_done(sweep, 2000);
+    check_sweep_bound(sweep, SWEEP_LOADED_CYCLES, "stalled REST before NONE");
+    wait_book_settled();
+    bank_policy = BANKS_ROTATE;
+    pack_random = 0;
+    pack_limit = 3;
+    rest_percent = 100;
+    place_orders(key_of(20, 3, 3, 0), 60, placed);
+    wait_book_settled();
+
+    // no event writes
+    install_timed(12, scope_of(20, -1), sweep);
+    wait_sweep_done(sweep, 1000);
+    check_sweep_bound(sweep, SWEEP_QUIET_CYCLES, "no REST");
+    drain();
+  endtask
+
+  // WATCHDOG
+  initial begin
+    longint limit;
+    @(core_tick);
+    limit = watchdog_cycles;
+    while (edge_count < limit) begin
+      @(core_tick);
+      limit = watchdog_cycles;
+    end
+    fail($sformatf("watchdog: the run did not end within %0d cycles", limit));
+    finish_run();
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    trace = $test$plusargs("trace");
+    rng = new(seed);
+    model = new();
+    handle_salt = rng.next();
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(0.05 + 0.001 * rng.below(1200));
+        forever #(os_period / 2.0) os_clk = ~os_clk;
+      end
+    join_none
+    $display("RUN test=%s seed=%0d core_period=%0.6f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "random_mix": run_random_mix();
+      "core_reset": run_core_reset();
+      "os_reset": run_os_reset();
+      "both_resets": run_both_resets();
+      "install_burst": run_install_burst();
+      "sweep_races": run_sweep_races();
+      "window_races": run_window_races();
+      "status": run_status();
+      "credits": run_credits();
+      "event_banks": run_event_banks();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
