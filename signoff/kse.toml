@@ -31,3 +31,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and the chains stitched on the placed database"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chains shift only in the shift mode, which holds the scan ports to 2.5 ns. In the
+# functional mode scan_en is 0, scan_in is ignored and scan_out is not read by the chip, so
+# the constraints give these ports a zero external delay at the core clock.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
