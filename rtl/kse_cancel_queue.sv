@@ -173,13 +173,23 @@ module kse_cancel_queue
   end
 
   // CREDITS
+  // A credit that would take the port's count above 31 is dropped. The port counted it a cycle
+  // ago, before the words now on the port and the one before it, which this count has already
+  // spent.
+  logic sent_before;
+  logic credit_add;
+
+  assign credit_add = credit_input && (sent_before || {1'b0, credits} + {5'd0, cancel_valid} != 6'(MAX_CREDITS));
+
   always_ff @(posedge core_clk) begin
     if (protocol_reset) begin
       credit_input <= 1'b0;
+      sent_before <= 1'b0;
       credits <= '0;
     end else begin
       credit_input <= cancel_credit;
-      credits <= credits + {4'd0, credit_input} - {4'd0, send};
+      sent_before <= cancel_valid;
+      credits <= credits + {4'd0, credit_add} - {4'd0, send};
     end
   end
 
@@ -274,8 +284,8 @@ module kse_cancel_queue
   assign due_reserved = {1'b0, due_count} + {5'd0, due_input_count};
 
   // SWEEP_DONE ORDER
-  // An ending context counts the CANCELs queued ahead of it in both queues, and its SWEEP_DONE
-  // waits until both counts have drained.
+  // An ending context counts the CANCELs queued ahead of it in both queues, less the one that
+  // leaves in its end cycle, and its SWEEP_DONE waits until both counts have drained.
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < SWEEP_CONTEXTS; c++) begin
       if (protocol_reset) begin
@@ -283,8 +293,8 @@ module kse_cancel_queue
       end else if (context_end[c]) begin
         done_pending[c] <= 1'b1;
         done_slot[c] <= context_slot[c];
-        done_lane_left[c] <= lane_count + {2'd0, lane_input_count};
-        done_due_left[c] <= due_count + {4'd0, due_input_count};
+        done_lane_left[c] <= lane_count + {2'd0, lane_input_count} - {4'd0, lane_read};
+        done_due_left[c] <= due_count + {4'd0, due_input_count} - {5'd0, due_read};
       end else begin
         if (context_release[c]) begin
           done_pending[c] <= 1'b0;

@@ -105,6 +105,8 @@ module kse_egress
 
   // QUEUE ENTRIES
   logic [ENTRY_BITS-1:0] fifo_entry [FIFO_ENTRIES];
+  logic [ENTRY_BITS-1:0] fifo_choice [8];
+  logic [ENTRY_BITS-1:0] fifo_head;
 
   always_ff @(posedge fifo_clock) begin
     if (fifo_write) begin
@@ -112,15 +114,24 @@ module kse_egress
     end
   end
 
+  // The pointers never reach 7, and that code reads zeros rather than past the end.
+  always_comb begin
+    for (int i = 0; i < FIFO_ENTRIES; i++) begin
+      fifo_choice[i] = fifo_entry[i];
+    end
+    fifo_choice[7] = '0;
+  end
+
+  assign fifo_head = fifo_choice[fifo_read_pointer];
+
   // EGRESS REGISTER
+  // The data choice leaves out egress_ready, which arrives late and only enables the load.
   always_ff @(posedge head_clock) begin
     if (protocol_reset) begin
       egress_data <= '0;
       egress_verdict <= '0;
-    end else if (head_from_fifo) begin
-      {egress_verdict, egress_data} <= fifo_entry[fifo_read_pointer];
-    end else if (head_from_input) begin
-      {egress_verdict, egress_data} <= incoming_entry;
+    end else if (head_from_fifo || head_from_input) begin
+      {egress_verdict, egress_data} <= fifo_empty ? incoming_entry : fifo_head;
     end
   end
 

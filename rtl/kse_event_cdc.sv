@@ -69,15 +69,11 @@ module kse_event_cdc (
 
   always_ff @(posedge os_clk) begin
     write_in_reset <= os_side_reset;
-    if (os_side_reset) begin
-      write_flushing <= 1'b1;
-    end else if (write_leave_flush) begin
-      write_flushing <= 1'b0;
-    end
+    write_flushing <= os_side_reset || (write_flushing && !write_leave_flush);
     if (write_flushing && write_leave_flush) begin
       write_seen_read_reset <= 1'b0;
-    end else if (read_reset_at_write) begin
-      write_seen_read_reset <= 1'b1;
+    end else begin
+      write_seen_read_reset <= write_seen_read_reset || read_reset_at_write;
     end
   end
 
@@ -149,11 +145,7 @@ module kse_event_cdc (
 
   always_ff @(posedge core_clk) begin
     read_in_reset <= protocol_reset;
-    if (protocol_reset) begin
-      read_flushing <= 1'b1;
-    end else if (read_leave_flush) begin
-      read_flushing <= 1'b0;
-    end
+    read_flushing <= protocol_reset || (read_flushing && !read_leave_flush);
     if (read_flushing && read_leave_flush) begin
       read_seen_write_reset <= 1'b0;
       read_seen_settled <= 1'b0;

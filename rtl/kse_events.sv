@@ -43,9 +43,13 @@ module kse_events
   // RECORD ORDER
   // A record goes only when every earlier pending record of the word goes in the same cycle.
   logic [2:0] go;
+  logic       earlier_clear [3];
   logic [2:0] is_rest;
   logic [2:0] takes_entry;
   logic [1:0] entries_before [3];
+  order_key_t head_at [3];
+  logic [2:0] due_at;
+  logic [5:0] due_slot_at [3];
   logic [3:0] banks_written [4];
   logic [2:0] has_entry;
   logic [2:0] check_error;
@@ -54,15 +58,25 @@ module kse_events
   always_comb begin
     banks_written[0] = '0;
     entries_before[0] = '0;
+    earlier_clear[0] = 1'b1;
     for (int k = 0; k < 3; k++) begin
       is_rest[k] = word_record[k].kind == RECORD_REST;
       takes_entry[k] = word_record[k].kind == RECORD_REST || word_record[k].kind == RECORD_DONE;
       has_entry[k] = window_count > {4'd0, entries_before[k]};
-      if (k == 0) begin
-        go[k] = pending[k];
-      end else begin
-        go[k] = pending[k] && (go[k - 1] || !pending[k - 1]);
+      go[k] = pending[k] && earlier_clear[k];
+
+      // Record k meets window entry entries_before[k], which is never above k.
+      head_at[k] = head_key[0];
+      due_at[k] = head_due[0];
+      due_slot_at[k] = head_due_slot[0];
+      for (int j = 1; j < 3; j++) begin
+        if (entries_before[k] == 2'(j)) begin
+          head_at[k] = head_key[j];
+          due_at[k] = head_due[j];
+          due_slot_at[k] = head_due_slot[j];
+        end
       end
+
       if (is_rest[k] && has_entry[k]) begin
         if (bank_reserved[word_record[k].index[1:0]] || banks_written[k][word_record[k].index[1:0]]) begin
           go[k] = 1'b0;
@@ -73,11 +87,12 @@ module kse_events
         banks_written[k + 1][word_record[k].index[1:0]] = 1'b1;
       end
       if (k < 2) begin
+        earlier_clear[k + 1] = earlier_clear[k] && (go[k] || !pending[k]);
         entries_before[k + 1] = entries_before[k] + {1'b0, go[k] && takes_entry[k] && has_entry[k]};
       end
       empty_error[k] = go[k] && takes_entry[k] && !has_entry[k];
       check_error[k] = go[k] && takes_entry[k] && has_entry[k]
-                    && head_key[entries_before[k]].handle[8:0] != word_record[k].check;
+                    && head_at[k].handle[8:0] != word_record[k].check;
     end
   end
 
@@ -89,12 +104,12 @@ module kse_events
     for (int k = 0; k < 3; k++) begin
       record[k] = word_record[k];
       record_apply[k] = go[k] && (word_record[k].kind == RECORD_GONE || (is_rest[k] && has_entry[k]));
-      record_key[k] = head_key[entries_before[k]];
-      record_mark[k] = head_due[entries_before[k]];
-      due_cancel_valid[k] = go[k] && is_rest[k] && has_entry[k] && head_due[entries_before[k]];
-      due_cancel[k].slot = head_due_slot[entries_before[k]];
+      record_key[k] = head_at[k];
+      record_mark[k] = due_at[k];
+      due_cancel_valid[k] = go[k] && is_rest[k] && has_entry[k] && due_at[k];
+      due_cancel[k].slot = due_slot_at[k];
       due_cancel[k].index = word_record[k].index;
-      due_cancel[k].handle = head_key[entries_before[k]].handle;
+      due_cancel[k].handle = head_at[k].handle;
     end
   end
 
