@@ -41,16 +41,19 @@ set_output_delay {*}$outside -max 435 [get_ports {egress_data[*] egress_verdict[
 set_output_delay {*}$outside -min 0 [get_ports {egress_data[*] egress_verdict[*] egress_valid cancel_data[*] cancel_valid}]
 
 # Scan chains 0 to 14, and the scan enable
-# The chains never shift in this mode, so their ports get no external delay here. The shift
-# mode holds them to their own budget.
+# The chains never shift in this mode and the south edge has no budget of its own, so the
+# scan ports take the west edge's 390 ps, the tightest of the core clock. The shift mode
+# holds them to 2.5 ns.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$outside 0 [get_ports [concat scan_en $core_scan_in]]
-set_output_delay {*}$outside 0 [get_ports $core_scan_out]
+set_input_delay {*}$outside -max 390 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$outside -min 0 [get_ports [concat scan_en $core_scan_in]]
+set_output_delay {*}$outside -max 390 [get_ports $core_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 
 # OS_CLK PORTS
 set outside [at_mean_arrival os_clk]
@@ -62,8 +65,10 @@ set_output_delay {*}$outside -max 640 [get_ports event_ready]
 set_output_delay {*}$outside -min 0 [get_ports event_ready]
 
 # Scan chain 15
-set_input_delay {*}$outside 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$outside -max 390 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$outside -max 390 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
 # Each raw reset is asynchronous at its pin and enters only the first stages of its

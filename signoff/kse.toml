@@ -34,12 +34,12 @@ reason = "scan flops are swapped and the chains stitched on the placed database"
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The chains shift only in the shift mode, which holds the scan ports to 2.5 ns. In the
-# functional mode scan_en is 0, scan_in is ignored and scan_out is not read by the chip, so
-# the constraints give these ports a zero external delay at the core clock.
+# functional mode scan_en is 0 and the south edge has no budget of its own, so the scan
+# ports take the tightest budget of the core clock's edges (the west edge's 390 ps).
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.390]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
