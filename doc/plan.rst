@@ -598,5 +598,81 @@ stage guard bands.
 Trial synthesis
 ===============
 
-The cell counts by unit and the ``SWEEP_CONTEXTS`` choice are recorded here after the first
-synthesis.
+The first synthesis ran at ``SWEEP_CONTEXTS`` = 8 on the full RTL, at the slow corner, with
+register names and clock gates kept. It gave 101,778 cells, about twice the planned 50,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Plan estimate
+     - Cells, 8 contexts
+     - Cells, 2 contexts
+   * - ``kse_shadow``
+     - 1,500
+     - 25,044
+     - 24,998
+   * - ``kse_window``
+     - 10,000
+     - 13,548
+     - 13,482
+   * - ``kse_cancel_queue``
+     - 3,000
+     - 12,771
+     - 11,864
+   * - ``kse_compiler``
+     - 7,000
+     - 10,852
+     - 10,740
+   * - ``kse_egress``
+     - 1,500
+     - 7,627
+     - 7,644
+   * - ``kse_lookup``
+     - 4,000
+     - 4,251
+     - 3,927
+   * - ``kse_sweep_context`` (all)
+     - 1,300 each
+     - 20,431
+     - 5,261
+   * - ``kse_sweep``
+     - 1,500
+     - 1,587
+     - 955
+   * - ``kse_event_cdc``
+     - 1,000
+     - 2,142
+     - 2,125
+   * - ``kse_descriptor_pipe``
+     - 1,500
+     - 2,081
+     - 2,081
+   * - ``kse_events``
+     - 1,500
+     - 774
+     - 754
+   * - ``kse_ingress``
+     - 1,500
+     - 622
+     - 623
+   * - Total
+     - about 43,000
+     - 101,778
+     - 84,502
+
+A context costs about 2,550 cells, so two contexts come nearest 50,000, and we set
+``SWEEP_CONTEXTS`` = 2. The sweep time of one action does not change with it. A third
+cancel-all waits in its compile register until a context frees.
+
+The design is still off 50,000 by about 70%, and the difference lies in the fixes of the
+second review, not in padding. The shadow's 2,048 valid and cancel-sent flops with their
+decoders and read multiplexers take 25,000 cells, the due store and the four-write lane
+queue take most of the cancel queue, the eight-message egress queue takes 7,600 and the eight
+compile registers most of the compiler. We therefore correct the planned size to about
+85,000 cells. The specification's locked planned size of 100,000 cells admits this.
+
+The outline follows from the synthesized area by script, at 52% starting utilization and
+1.4:1. The die is 150.7 um (north and south) by 210.9 um (west and east), and the core
+146.4 x 206.6 um with a 2.16 um margin.
