@@ -51,3 +51,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # GLOBAL ROUTE
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# DETAILED ROUTE
+# Global routing stops on overflow by itself. The hook before detailed routing judges the timing and
+# clears the pin access at the macros.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) -top_routing_layer $(MAX_ROUTING_LAYER) -verbose 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FILL
+# Plain fillers of every flavour, since each gap takes the implant of its neighbours. Decap cells
+# carry M1 shapes that could land on wires already routed, and the platform appends them to any
+# plain setting, hence the override.
+override export FILL_CELLS = $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/finish.tcl
