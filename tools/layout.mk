@@ -66,7 +66,6 @@ $(CTS_DEF): $(PLACED_DEF) $(CTS_SCRIPTS)
 	@$(LAYOUT_FLOW) do-cts
 	@$(call WRITE_DEF,$(LAYOUT_RESULTS)/4_cts.odb,$@)
 
-# Global routing only: detailed routing is not part of this flow yet.
 $(GLOBAL_ROUTE_DEF): $(CTS_DEF) $(ROUTE_SCRIPTS)
 	@echo "layout: global route"
 	@$(LAYOUT_FLOW) do-5_1_grt
@@ -102,3 +101,77 @@ check-floorplan: $(PLACED_DEF)
 	@grep -q "^MISS macro u_firm_table orientation R0" $(BAD_CASE_DIR)/check.log
 	@grep -q "^MISS .*egress_valid (west, wanted east)" $(BAD_CASE_DIR)/check.log
 	@echo "check-floorplan: placed design passes, bad case fails as it must"
+
+# DETAILED ROUTE, FILL AND FINAL REPORT
+ROUTED_ODB := $(LAYOUT_RESULTS)/5_route.odb
+BASE_FINAL_DEF := $(LAYOUT_RESULTS)/6_final.def
+
+$(ROUTED_ODB): $(GLOBAL_ROUTE_DEF) flow/route.tcl
+	@echo "layout: detailed route and fill"
+	@$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(BASE_FINAL_DEF): $(ROUTED_ODB) flow/finish.tcl
+	@echo "layout: final report on extracted parasitics"
+	@$(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+route: $(ROUTED_ODB)
+
+final: $(BASE_FINAL_DEF)
+
+# ECO
+# The ECO runs as a flow variant of its own on the base run's final database and parasitics, and
+# the stock final report then extracts and times its result.
+ECO_RESULTS := $(LAYOUT_DIR)/results/asap7/kse/eco
+ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
+
+$(ECO_FINAL_DEF): $(BASE_FINAL_DEF) flow/eco.tcl flow/finish.tcl
+	@echo "layout: ECO on the routed design"
+	@mkdir -p $(ECO_RESULTS)
+	@$(LAYOUT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	@$(LAYOUT_FLOW) FLOW_VARIANT=eco do-6_report
+
+eco: $(ECO_FINAL_DEF)
+
+# GDS AND FINAL FILES
+# FINAL_VARIANT names the run that is handed on: eco, or base where no ECO is wanted.
+FINAL_VARIANT ?= eco
+FINAL_RESULTS := $(LAYOUT_DIR)/results/asap7/kse/$(FINAL_VARIANT)
+FINAL_DIR := $(abspath $(BUILD)/kse/final)
+FINAL_GDS := $(FINAL_DIR)/kse.gds
+
+$(FINAL_GDS): $(FINAL_RESULTS)/6_final.def flow/final_image.tcl
+	@echo "layout: GDS merge of the $(FINAL_VARIANT) run"
+	@$(LAYOUT_FLOW) FLOW_VARIANT=$(FINAL_VARIANT) do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DIR)/kse.def
+	cp $(FINAL_RESULTS)/6_final.v $(FINAL_DIR)/kse.v
+	cp $(FINAL_RESULTS)/6_final.odb $(FINAL_DIR)/kse.odb
+	@QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) FLOW_VARIANT=$(FINAL_VARIANT) OPENROAD_EXE=$(OPENROAD) run \
+		RUN_SCRIPT=$(abspath flow/final_image.tcl) RUN_LOG_NAME_STEM=6_image DEF_FILE=$(FINAL_DIR)/kse.def
+	cp $(FINAL_RESULTS)/6_final.gds $@
+
+gds: $(FINAL_GDS)
+
+# HAND-OFF VIEWS
+# Each corner's Liberty and SPEF come from a session that loads that corner alone, and from
+# constraints without the driving cell, which the timing model would count into every arc.
+HANDOFF_DIR := $(abspath $(BUILD)/kse/handoff)
+HANDOFF_RESULTS := $(LAYOUT_DIR)/results/asap7/kse/handoff
+HANDOFF_SDC := $(HANDOFF_RESULTS)/kse_views.sdc
+
+handoff: $(FINAL_GDS) flow/handoff.tcl
+	mkdir -p $(HANDOFF_RESULTS) $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_SDC)
+	@for corner in slow fast; do \
+		$(LAYOUT_FLOW) FLOW_VARIANT=handoff CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff.tcl) \
+			RUN_LOG_NAME_STEM=handoff_$$corner ODB_FILE=$(FINAL_DIR)/kse.odb SDC_FILE=$(HANDOFF_SDC) \
+			|| exit 1; \
+	done
+	cp $(HANDOFF_RESULTS)/kse.lef $(HANDOFF_RESULTS)/kse.sdc $(HANDOFF_DIR)/
+	cp $(HANDOFF_RESULTS)/kse_slow.lib $(HANDOFF_RESULTS)/kse_fast.lib $(HANDOFF_DIR)/
+	cp $(HANDOFF_RESULTS)/kse_slow.spef $(HANDOFF_RESULTS)/kse_fast.spef $(HANDOFF_DIR)/
+	cp $(FINAL_DIR)/kse.gds $(FINAL_DIR)/kse.v $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
+
+.PHONY: route final eco gds handoff
