@@ -87,6 +87,7 @@ module kse_tb;
   int watchdog_cycles = 30000;
   bit trace = 0;
   Random rng;
+  Random field_rng;
   Model model;
   event core_tick;
   event os_tick;
@@ -148,6 +149,7 @@ module kse_tb;
   logic [255:0] stalled_data;
   logic [7:0] stalled_verdict;
   bit latency_check = 0;
+  bit ready_held = 0;
   longint latency_from_edge = 0;
   int worst_latency = 0;
   int transfers = 0;
@@ -175,6 +177,7 @@ module kse_tb;
   Message answer_queue[$];
   Record gone_queue[$];
   Record injected_queue[$];
+  Record trailing_queue[$];
   Message resting[$];
   int free_index[4][$];
   int forced_index[$];
@@ -202,6 +205,8 @@ module kse_tb;
   Record word_records[$];
   int event_words = 0;
   int event_stall = 0;
+  bit hold_cancelled = 0;
+  Message held_gone[$];
 
   // ERRORS AND VERDICT
   function automatic void fail(string text);
@@ -513,11 +518,14 @@ module kse_tb;
     answer_queue.delete();
     gone_queue.delete();
     injected_queue.delete();
+    trailing_queue.delete();
     resting.delete();
     forced_index.delete();
     word_records.delete();
     word_pending = 0;
     quarantined = '0;
+    held_gone.delete();
+    hold_cancelled = 0;
     for (int b = 0; b < 4; b++) begin
       free_index[b].delete();
       for (int row = 0; row < 256; row++)
@@ -573,6 +581,17 @@ module kse_tb;
     return index;
   endfunction
 
+  // NONE records and DONE records carry an index that means nothing to them, mostly that of a resting order.
+  function automatic int idle_index();
+    if (resting.size() > 0 && field_rng.chance(75))
+      return resting[field_rng.below(resting.size())].index;
+    return field_rng.below(1024);
+  endfunction
+
+  function automatic bit [20:0] none_record();
+    return {RECORD_NONE, 10'(idle_index()), 9'(field_rng.next())};
+  endfunction
+
   function automatic Record answer_record(Message order);
     Record record = new();
     int index = -1;
@@ -590,7 +609,7 @@ module kse_tb;
       record.index = index;
     end else begin
       record.kind = RECORD_DONE;
-      record.index = 0;
+      record.index = idle_index();
     end
     if (bad_check_next > 0) begin
       bad_check_next--;
@@ -616,6 +635,10 @@ module kse_tb;
   function automatic void order_state_cancel(Message order, int index);
     if (resetting || order.dropped || !order.rested || order.gone_queued || order.left || order.index != index)
       return;
+    if (hold_cancelled) begin
+      held_gone.push_back(order);
+      return;
+    end
     foreach (resting[i])
       if (resting[i] == order) begin
         queue_gone(i);
@@ -629,6 +652,18 @@ module kse_tb;
         queue_gone(i);
         return;
       end
+  endfunction
+
+  // The order-state block acts on the CANCELs that it held back, and every order leaves.
+  function automatic void release_held();
+    while (held_gone.size() > 0)
+      gone_now(held_gone.pop_front());
+    hold_cancelled = 0;
+  endfunction
+
+  function automatic void book_clear();
+    while (resting.size() > 0)
+      queue_gone(0);
   endfunction
 
   function automatic void book_upkeep();
@@ -665,10 +700,14 @@ module kse_tb;
         else
           break;
       end
+      if (trailing_queue.size() > 0 && records.size() == limit && limit < 3)
+        records.push_back(trailing_queue.pop_front());
     end
     if (records.size() == 0)
       return;
-    word_bits = '0;
+    for (int k = 0; k < 3; k++)
+      word_bits[k * 21 +: 21] = none_record();
+    word_bits[63] = 1'b0;
     foreach (records[i]) begin
       if (pack_random && 3 - position > records.size() - i && rng.chance(none_percent))
         position++;
@@ -807,6 +846,8 @@ module kse_tb;
       fail("egress_valid is high from the sixth edge after a reset fell");
     if (waiting_up && edge_count >= fall_edge + VALID_FALL_EDGES && cancel_valid !== 1'b0)
       fail("cancel_valid is high during a reset or before credits were granted again");
+    if (ready_held && !waiting_up && ingress_ready !== 1'b1)
+      fail("ingress_ready fell while the host kept the INSTALL burst limit and the window budget");
     if (quiet_run) begin
       if (egress_valid !== 1'b0 || cancel_valid !== 1'b0)
         fail("an output is active in the idle run");
@@ -889,6 +930,8 @@ module kse_tb;
           // The first access after a reset is a word of three NONE records, which must change nothing.
           first_none_word = 0;
           word_bits = '0;
+          for (int k = 0; k < 3; k++)
+            word_bits[k * 21 +: 21] = none_record();
           word_records.delete();
           word_pending = 1;
         end
@@ -1072,6 +1115,11 @@ module kse_tb;
     if (model.sweeping.size() > 0)
       fail($sformatf("%0d cancel-alls never sent SWEEP_DONE, the first in slot %0d", model.sweeping.size(),
                      model.sweeping[0].slot));
+
+    // every resting order leaves, so that a shadow entry lost on the way shows as a protocol error
+    release_held();
+    book_clear();
+    wait_book_settled(limit);
     cycles(40);
   endtask
 
@@ -1448,15 +1496,98 @@ module kse_tb;
     end
   endtask
 
+  // Slot s of burst b sits in burst position p with s = 8p + b (mod 64), so every slot compiles in every position.
+  // The scope changes from round to round, and odd slots name one trader, high in even rounds.
+  function automatic scope_t slot_scope(int slot, int round);
+    scope_t scope = scope_of(64 + slot, -1);
+    if ((slot + round) % 2 == 1) begin
+      scope.trader_any = 0;
+      scope.trader = 8'((round % 2 == 0 ? 128 : 0) + (5 * slot + 17 * round) % 128);
+    end
+    if (round % 4 == 3)
+      scope.side_mask = 2'b01 << (slot % 2);
+    if (round % 4 == 2)
+      for (int g = 0; g < 128; g++)
+        scope.group_mask[g] = rng.chance(50);
+    return scope;
+  endfunction
+
+  function automatic Message slot_order(scope_t scope, bit high);
+    int group;
+    int trader = scope.trader_any ? (high ? 128 : 0) + rng.below(128) : scope.trader;
+    do
+      group = rng.below(128);
+    while (!scope.group_mask[group]);
+    return order_message(key_of(scope.firm, trader, group, scope.side_mask == 2'b10 ? 1 : scope.side_mask == 2'b01 ? 0 :
+                                rng.below(2)));
+  endfunction
+
+  task automatic slot_rounds();
+    for (int burst = 0; burst < 72; burst++) begin
+      longint burst_start = edge_count;
+      for (int position = 0; position < 8; position++) begin
+        int slot = (8 * position + burst) % 64;
+        Action old = model.slot_action[slot];
+        if (old != null) begin
+          int trader = old.scope.trader_any ? rng.below(256) : old.scope.trader ^ 8'd1;
+          Message near = order_message(key_of(old.scope.firm, trader, rng.below(128), rng.below(2)));
+          for (int i = 0; i < 4; i++)
+            send(slot_order(old.scope, i[0]));
+          send(near);
+          send(release_message(slot));
+        end
+        if (burst < 64) begin
+          scope_t scope = slot_scope(slot, burst / 8);
+          send(install_message(slot, BLOCK_NEW, scope));
+          send(slot_order(scope, rng.below(2)));
+        end
+        while (edge_count < burst_start + 17 * (position + 1))
+          cycles(1);
+      end
+    end
+  endtask
+
+  // Eight INSTALLs take every compile register, and RELEASEs of two of them free their registers at once. Two
+  // more INSTALLs then find a register each, so nothing waits at L0 and ingress_ready stays high.
+  task automatic released_pairs();
+    for (int first = 0; first < 8; first++)
+      for (int second = first + 1; second < 8; second++) begin
+        Message pair[$];
+        Message behind;
+        for (int i = 0; i < 8; i++)
+          send(install_message(i, BLOCK_NEW, scope_of(90 + i, -1)));
+        send(release_message(first));
+        send(release_message(second));
+        wait_ingress_empty();
+        cycles(4);
+        for (int i = 0; i < 2; i++) begin
+          pair.push_back(install_message(8 + i, BLOCK_NEW, scope_of(98 + i, -1)));
+          send(pair[i]);
+        end
+        behind = order_message(key_of(98, 1, 1, 0));
+        send(behind);
+        wait_answered(behind, 200);
+        if (pair[1].accept_cycle != pair[0].accept_cycle + 1 || behind.accept_cycle != pair[0].accept_cycle + 2)
+          fail($sformatf("INSTALLs after RELEASEs %0d and %0d were accepted in cycles %0d and %0d, the order behind in %0d",
+                         first, second, pair[0].accept_cycle, pair[1].accept_cycle, behind.accept_cycle));
+        for (int i = 0; i < 10; i++)
+          if (i != first && i != second)
+            send(release_message(i));
+        wait_ingress_empty();
+        cycles(130);
+      end
+  endtask
+
   task automatic run_install_burst();
     Message placed[$];
     Message stream[$];
     Message refused;
     Message beyond[$];
     longint burst_start;
-    watchdog_cycles = 7000;
+    watchdog_cycles = 24000;
     start_block();
     latency_check = 1;
+    ready_held = 1;
     for (int firm = 30; firm < 34; firm++)
       place_orders(key_of(firm, firm % 8, firm % 16, firm % 2), 12, placed);
     wait_book_settled();
@@ -1501,8 +1632,17 @@ module kse_tb;
     wait_book_settled();
     cycles(140);
 
-    // a burst beyond the limit closes the ingress until a compile register frees
+    // S6 every slot in every compile register, judged while it compiles and after 56 later compiles
+    slot_rounds();
+    wait_book_settled();
+    cycles(140);
+
+    // beyond the limit, an INSTALL that finds a register freed by a RELEASE does not wait
     latency_check = 0;
+    ready_held = 0;
+    released_pairs();
+
+    // a burst beyond the limit closes the ingress until a compile register frees
     for (int i = 0; i < 10; i++) begin
       Message message = install_message(40 + i, BLOCK_NEW, scope_of(80 + i, -1));
       beyond.push_back(message);
@@ -1519,6 +1659,42 @@ module kse_tb;
   endtask
 
   // RUN: SWEEP RACES
+  // Every shadow entry holds an order, and half of them are cancelled and left resting. A second cancel-all over
+  // the whole book must then find exactly the other half, and a second round swaps the halves.
+  task automatic shadow_audit();
+    bit [1023:0] half;
+    for (int i = 0; i < 1024; i++)
+      half[i] = rng.below(2);
+    book_target = 0;
+    gone_percent = 0;
+    rest_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      Message placed[$];
+      Action first;
+      Action second;
+      book_clear();
+      wait_book_settled();
+      for (int i = 0; i < 1024; i++) begin
+        forced_index.push_back(i);
+        place_orders(key_of(half[i] ^ round[0] ? 110 : 111, rng.below(256), rng.below(128), rng.below(2)), 1, placed);
+      end
+      wait_book_settled();
+      hold_cancelled = 1;
+      install(44, CANCEL_ALL, scope_of(110, -1), first);
+      wait_sweep_done(first, 3000);
+      install(45, CANCEL_ALL, scope_of(-1, -1), second);
+      wait_sweep_done(second, 3000);
+      foreach (placed[i])
+        if (placed[i].cancels != 1) begin
+          fail($sformatf("shadow audit: order %h at index %0d got %0d CANCELs", placed[i].handle, placed[i].index,
+                         placed[i].cancels));
+          break;
+        end
+      release_held();
+      wait_book_settled();
+    end
+  endtask
+
   task automatic run_sweep_races();
     Message placed[$];
     Message row_orders[$];
@@ -1528,9 +1704,25 @@ module kse_tb;
     Action same[3];
     Action empty_sweep;
     int row;
-    watchdog_cycles = 14000;
+    Message late[$];
+    Action late_sweep;
+    watchdog_cycles = 20000;
     start_block();
     rest_percent = 100;
+
+    // the first cancel-all of the run ends on the last REST of its window, with due CANCELs still queued
+    answers_paused = 1;
+    place_orders(key_of(6, 4, 4, 0), 24, late);
+    cycles(30);
+    install(3, CANCEL_ALL, scope_of(6, -1), late_sweep);
+    cycles(320);
+    answers_paused = 0;
+    wait_sweep_done(late_sweep, 400);
+    foreach (late[i])
+      if (late[i].cancels != 1)
+        fail($sformatf("order %h that rested after the walk got %0d CANCELs", late[i].handle, late[i].cancels));
+    wait_book_settled();
+
     place_orders(key_of(5, 1, 3, 0), 30, placed);
     place_orders(key_of(2, 9, 4, 1), 30, placed);
     wait_book_settled();
@@ -1592,6 +1784,7 @@ module kse_tb;
     install_timed(43, scope_of(100, 200), empty_sweep);
     wait_sweep_done(empty_sweep, 600);
     check_sweep_bound(empty_sweep, SWEEP_QUIET_CYCLES, "empty scope");
+    shadow_audit();
     drain();
   endtask
 
@@ -1608,7 +1801,7 @@ module kse_tb;
     Message z;
     Action busy;
     int index;
-    watchdog_cycles = 14000;
+    watchdog_cycles = 24000;
     credit_cap = 1;
     credit_after_gone = 1;
     start_block();
@@ -1737,6 +1930,64 @@ module kse_tb;
         fail($sformatf("P2: order Y at index %0d got %0d CANCELs, X got %0d", index, y.cancels, x.cancels));
       cycles(10);
     end
+
+    // The window check over each field, with orders that miss the scope in one field only. Each round fills 31
+    // entries, so the window turns by one entry a round and every entry meets every kind of order.
+    for (int round = 0; round < 6; round++) begin
+      scope_t scope = scope_of(40, 40);
+      Message exact[$];
+      scope.side_mask = 2'b01;
+      scope.group_mask = '0;
+      scope.group_mask[40] = 1'b1;
+      answers_paused = 1;
+      for (int j = 0; j < 31; j++)
+        case ((j + round) % 5)
+          0: place_orders(key_of(40, 40, 40, 0), 1, exact);
+          1: place_orders(key_of(41, 40, 40, 0), 1, placed);
+          2: place_orders(key_of(40, 41, 40, 0), 1, placed);
+          3: place_orders(key_of(40, 40, 41, 0), 1, placed);
+          default: place_orders(key_of(40, 40, 40, 1), 1, placed);
+        endcase
+      cycles(20);
+      install(46, CANCEL_ALL, scope, action);
+      cycles(30);
+      answers_paused = 0;
+      wait_sweep_done(action);
+      foreach (exact[i])
+        if (exact[i].cancels != 1)
+          fail($sformatf("order %h in the exact scope got %0d CANCELs", exact[i].handle, exact[i].cancels));
+      wait_book_settled();
+    end
+
+    // A start's window check meets orders pushed around its INSTALL, outside the scope by their side alone. Nine
+    // pushes a round turn the window's tail through every entry.
+    for (int round = 0; round < 32; round++) begin
+      scope_t scope = scope_of(47, -1);
+      scope.side_mask = 2'b01;
+      place_orders(key_of(47, 1, 1, 1), 6, placed);
+      install(48, CANCEL_ALL, scope, action);
+      place_orders(key_of(47, 1, 1, 1), 3, placed);
+      wait_sweep_done(action);
+      wait_book_settled();
+      cycles(4);
+    end
+
+    // A due CANCEL names the cancel-all that marked the entry, although a later one has started since. A full
+    // window of unmarked orders first clears the marks that earlier rounds left behind.
+    for (int round = 0; round < 3; round++) begin
+      place_orders(key_of(46, 1, 1, 0), 32, placed);
+      wait_book_settled();
+      answers_paused = 1;
+      place_orders(key_of(44, 1, round, 0), 8 + 3 * round, placed);
+      install(46, CANCEL_ALL, scope_of(44, -1), action);
+      place_orders(key_of(45, 1, round, 1), 4, placed);
+      install(47, CANCEL_ALL, scope_of(45, -1), second);
+      cycles(40);
+      answers_paused = 0;
+      wait_sweep_done(action);
+      wait_sweep_done(second);
+      wait_book_settled();
+    end
     drain();
   endtask
 
@@ -1823,6 +2074,27 @@ module kse_tb;
     send_settled(config_message(1, 1));
     send_settled(config_message(0, 1));
 
+    // S3 a DONE in the same word after the records that empty the window
+    for (int ahead = 1; ahead <= 2; ahead++) begin
+      Record bad = new();
+      bad.kind = RECORD_DONE;
+      bad.index = ahead;
+      bad.injected = 1;
+      answers_paused = 1;
+      place_orders(key_of(9, 7, 7, ahead), ahead, placed);
+      cycles(30);
+      trailing_queue.push_back(bad);
+      pack_limit = ahead;
+      answers_paused = 0;
+      wait_book_settled();
+      cycles(60);
+      if (trailing_queue.size() != 0)
+        fail("bench: the DONE behind the window's last records was never sent");
+      pack_limit = 3;
+      send_settled(config_message(0, 1));
+      send_settled(config_message(1, 0));
+    end
+
     // STATUS ahead of waiting CANCELs, and status_lost
     place_orders(key_of(8, 8, 8, 0), 45, placed);
     wait_book_settled();
@@ -1855,6 +2127,43 @@ module kse_tb;
   endtask
 
   // RUN: CREDITS
+  // With no credits, a first cancel-all leaves its due CANCELs in the due store, and a second finds one mark more
+  // in the window than the store can take. It must wait until its first order rests unmarked, while later
+  // orders keep the window full, and end once the window has drained with no order behind it.
+  task automatic due_limit(int marks, int offset);
+    Message placed[$];
+    Message covered[$];
+    Action first;
+    Action second;
+    int stored = 33 - marks;
+    answers_paused = 1;
+    place_orders(key_of(25, 1, 1, 0), stored, placed);
+    cycles(20);
+    install(36, CANCEL_ALL, scope_of(25, -1), first);
+    cycles(20);
+    answers_paused = 0;
+    wait_book_settled();
+    answers_paused = 1;
+    place_orders(key_of(26, 2, 2, 1), marks, covered);
+    install(37, CANCEL_ALL, scope_of(26, -1), second);
+    place_orders(key_of(27, 3, 3, 0), 32 - marks, placed);
+    cycles(40 + offset);
+    answers_paused = 0;
+    wait_book_settled();
+    cycles(20);
+    credit_mode = CREDIT_COUNTED;
+    credits_to_grant = stored + marks + 2;
+    wait_sweep_done(first, 1000);
+    wait_sweep_done(second, 1000);
+    foreach (covered[i])
+      if (covered[i].cancels != 1)
+        fail($sformatf("due limit: order %h got %0d CANCELs", covered[i].handle, covered[i].cancels));
+    cycles(20);
+    credit_mode = CREDIT_NONE;
+    if (credits_outstanding != 0)
+      fail($sformatf("due limit: %0d credits left after the expected words", credits_outstanding));
+  endtask
+
   task automatic run_credits();
     Message placed[$];
     Action sweeps[2];
@@ -1866,13 +2175,18 @@ module kse_tb;
     int granted_before;
     longint accepted_before;
     longint given_edge;
-    watchdog_cycles = 11000;
+    watchdog_cycles = 16000;
     credit_mode = CREDIT_NONE;
     start_block();
     rest_percent = 100;
     book_target = 0;
 
+    // S1 the due store one entry short of a start, against a full window
+    for (int attempt = 0; attempt < 6; attempt++)
+      due_limit(29 + attempt % 3, attempt);
+
     // P4 a CANCEL queued for an earlier cancel-all also covers a later one
+    words_before = cancel_words;
     covered = order_message(key_of(17, 2, 2, 0));
     send(covered);
     wait_answered(covered);
@@ -1891,8 +2205,8 @@ module kse_tb;
     set_random_traffic(0, 0, 0, 6);
     traffic_on = 1;
     cycles(2000);
-    if (cancel_words != 0)
-      fail($sformatf("%0d cancel words left with no credit granted", cancel_words));
+    if (cancel_words != words_before)
+      fail($sformatf("%0d cancel words left with no credit granted", cancel_words - words_before));
     if (model.orders_accepted - accepted_before < 1200)
       fail("orders stopped flowing while the cancel port had no credits");
     traffic_on = 0;
@@ -2034,6 +2348,7 @@ module kse_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     trace = $test$plusargs("trace");
     rng = new(seed);
+    field_rng = new(seed + 1000);
     model = new();
     handle_salt = rng.next();
     fork
