@@ -36,7 +36,7 @@ foreach entry $::sram_clock_pins {
     continue
   }
   set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_clock"
-  set copy [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  set copy [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_buffer]
   set copy_net [odb::dbNet_create $block $name]
   $copy_net setSigType CLOCK
   foreach term [$leaf_driver getITerms] {

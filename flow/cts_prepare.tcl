@@ -41,7 +41,7 @@ utl::report "Clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off 
 set port_net [[$block findBTerm core_clk] getNet]
 set root_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
 set root [odb::dbInst_create $block $root_master core_clk_root]
-set root_net [odb::dbNet_create $block core_clk_root]
+set root_net [odb::dbNet_create $block core_clk_centre]
 foreach iterm [$port_net getITerms] {
   if {[$iterm isInputSignal]} {
     $iterm disconnect
