@@ -1,0 +1,63 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+SIGNOFF_CONFIG := signoff/kse.toml
+SIGNOFF_CORES := 4
+
+.PHONY: help test signoff-ci early signoff signoff-run
+
+help:
+	@echo "stages:    kit synth floorplan place cts global-route route final eco gds handoff"
+	@echo "checks:    sim model equiv equiv-placed check-placed check-floorplan scan-shift reset-x own-checks"
+	@echo "sign-off:  test (the CI run), early, signoff (every level from a clean checkout)"
+
+# STAGE INCLUDES
+include models/model.mk
+include tools/sim.mk
+include tools/synthesis.mk
+include tools/equiv.mk
+include tools/layout.mk
+include tools/checks_sim.mk
+include tools/ci.mk
+-include signoff/checks/checks.mk
+
+# SIGN-OFF
+# signoff-ci runs the function checks that need only the sources. early judges the placed
+# design's constraints and taps.
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/ci
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
+
+# signoff rebuilds the block from synthesis to GDS, the ECO included, writes the hand-off views,
+# and runs the whole sign-off and our own scripts. Every step runs, and the target fails if any
+# of them failed.
+SIGNOFF_STEPS := signoff-run scan-shift reset-x own-checks
+
+signoff: gds handoff
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=1; echo "step failed: $$step"; }; \
+	done; \
+	exit $$failed
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/kse
+
+# CI
+# Each step runs whatever failed before it, and the last line counts the steps.
+CI_STEPS := signoff-ci place check-placed check-placed-bad equiv-placed early check-floorplan
+
+test:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,79 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are in ps, at the slow corner for setup and
+the fast corner for hold, in the functional mode. A dash marks a figure that the stage does not
+give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 8 10 10 8 12 12
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - synth-1
+     - synthesis, 8 contexts
+     - -77
+     - -
+     - -
+     - -
+     - -
+     - 101,778
+     - -
+   * - synth-2
+     - synthesis, 2 contexts
+     - -98
+     - -
+     - -
+     - -
+     - -
+     - 84,502
+     - -
+   * - place-1
+     - global route
+     - +29.8
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 102,062
+     - 17,943
+   * - route-1
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 575
+     - -
+     - -
+   * - route-2
+     - final, extracted
+     - +38.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 97,387
+     - 13,874
+   * - eco-1
+     - ECO on route-2
+     - +30.3
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 97,399
+     - 13,875
+
+Synthesis slacks are the synthesis tool's own, with ideal clocks and wires estimated by
+fan-out. Layout slacks are the flow's own until route-2; eco-1's are the sign-off's, extracted.
+Cells are placed instances without taps and fill from place-1 on. The records are in
+this folder, one file for each run.
