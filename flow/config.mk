@@ -67,3 +67,6 @@ override export FILL_CELLS = $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flav
 
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/finish.tcl
+
+# STAGE MARGINS
+include $(FLOW_DIR)/stage_margins.mk

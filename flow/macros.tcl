@@ -79,8 +79,16 @@ set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set channel_centre [expr {$centre_x - 5.0 - $table_width - $channel / 2.0}]
 set column_centre [expr {($core_bottom + $bank_bottom) / 2.0}]
-set left_x [expr {$channel_centre - $channel / 2.0 - $table_width}]
 set right_x [expr {$channel_centre + $channel / 2.0}]
+
+# The pin edges go midway between the core grid's M5 strap pairs. A strap within a few tracks of
+# an edge leaves the M4 pins no via site and the router shorts their vias to the macro's supply
+# bars. The pairs repeat every 5.4 um from 0.048 um inside the core (VDD, then VSS, 0.312 um in
+# all), and the 16.16 um channel is within 0.04 um of three pitches, so both edges land in a gap.
+set strap_pitch 5.4
+set gap_centre [expr {$core_left + 0.048 + 0.312 + (5.4 - 0.312) / 2.0}]
+set right_x [expr {$gap_centre + round(($right_x - $gap_centre) / $strap_pitch) * $strap_pitch}]
+set left_x [expr {$right_x - $channel - $table_width}]
 set upper_y $column_centre
 set lower_y [expr {$column_centre - $table_height}]
 place_macro -macro_name [$firm getName] -location [list $left_x $upper_y] -orientation MY

@@ -13,10 +13,11 @@ if {$worst < -0.03 * $period} {
 }
 
 # PIN ACCESS AT THE MACRO PIN EDGES
-# A core M5 strap that runs outside a macro's pin edge, closer than two M5 pitches, leaves the M4
-# pins there no via site on the nearest M5 track, and the router then shorts their vias to the
-# macro's own M4 supply bars. The strap is cut out along the macro. Only halo lies beside it, so no
-# rail loses a via, and the pieces above and below still meet the M6 straps.
+# A core M5 strap that runs within two M5 pitches of a macro's pin edge, on either side, leaves
+# the M4 pins there no via site on the nearest M5 track, and the router then shorts their vias to
+# the macro's own M4 supply bars. The strap is cut out along the macro. Beside the macro only halo
+# lies under it, over the macro the macro grid's own straps carry the supply, and the pieces above
+# and below still meet the M6 straps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m5 [[[ord::get_db] getTech] findLayer M5]
@@ -38,12 +39,12 @@ foreach inst [$block getInsts] {
   }
   set pin_x [expr {$pin_x / $pins}]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set near_x1 [expr {[$box xMin] - 2 * $m5_pitch}]
-    set near_x2 [$box xMin]
+    set edge_x [$box xMin]
   } else {
-    set near_x1 [$box xMax]
-    set near_x2 [expr {[$box xMax] + 2 * $m5_pitch}]
+    set edge_x [$box xMax]
   }
+  set near_x1 [expr {$edge_x - 2 * $m5_pitch}]
+  set near_x2 [expr {$edge_x + 2 * $m5_pitch}]
   set cut_y1 [expr {[$box yMin] - $margin}]
   set cut_y2 [expr {[$box yMax] + $margin}]
   foreach net_name {VDD VSS} {
@@ -56,8 +57,7 @@ foreach inst [$block getInsts] {
         }
         if {[$sbox isVia]} {
           lappend vias $sbox
-        } elseif {[$sbox getTechLayer] eq $m5 && [$sbox xMax] > $near_x1 && [$sbox xMin] < $near_x2
-            && ([$sbox xMax] <= [$box xMin] || [$sbox xMin] >= [$box xMax])} {
+        } elseif {[$sbox getTechLayer] eq $m5 && [$sbox xMax] > $near_x1 && [$sbox xMin] < $near_x2} {
           lappend straps $sbox
         }
       }
