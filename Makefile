@@ -20,7 +20,7 @@ include tools/equiv.mk
 include tools/layout.mk
 include tools/checks_sim.mk
 include tools/ci.mk
--include signoff/checks/checks.mk
+include signoff/checks/checks.mk
 
 # SIGN-OFF
 # signoff-ci runs the function checks that need only the sources. early judges the placed

@@ -34,7 +34,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
 	SDC_FILE=$(FUNC_SDC) \
 	DONT_USE_CELLS="$(KIT_DONT_USE)" \
-	LAYER_PARASITICS_FILE=$(KIT_LAYER_RC) \
+	LAYER_PARASITICS_FILE=$(abspath flow/layer_rc.tcl) \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
