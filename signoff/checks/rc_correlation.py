@@ -1,0 +1,39 @@
+import argparse
+import statistics
+
+from rc_data import DataError, fail, long_nets, read_lengths, read_spef_caps
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--data", required=True, help="folder written by rc_nets.tcl")
+parser.add_argument("--min-length", type=float, required=True, help="um")
+parser.add_argument("--tolerance", type=float, required=True, help="relative error, as a fraction")
+parser.add_argument("--min-share", type=float, required=True, help="percent of nets")
+arguments = parser.parse_args()
+
+try:
+    extracted = read_spef_caps(f"{arguments.data}/extracted.spef")
+    estimated = read_spef_caps(f"{arguments.data}/estimated.spef")
+    lengths = read_lengths(f"{arguments.data}/routed_lengths.txt")
+except DataError as error:
+    fail(str(error))
+
+# NETS LONGER THAN THE MINIMUM
+# A long net that the estimate leaves out counts as a miss.
+nets = long_nets(lengths, extracted, arguments.min_length)
+if not nets:
+    fail(f"no routed nets longer than {arguments.min_length} um")
+ratios = [estimated.get(name, 0.0) / extracted[name] for name in nets]
+within = sum(1 for ratio in ratios if abs(ratio - 1.0) <= arguments.tolerance)
+missing = sum(1 for name in nets if name not in estimated)
+share = 100.0 * within / len(nets)
+deciles = statistics.quantiles(ratios, n=10)
+
+print(f"FIGURE rc_within_10pct_share {share:.2f}")
+print(f"INFO {len(nets)} nets longer than {arguments.min_length:g} um, {within} within "
+      f"{100 * arguments.tolerance:g}%, {missing} without an estimate")
+print(f"INFO estimated over extracted: median {statistics.median(ratios):.3f}, "
+      f"10th percentile {deciles[0]:.3f}, 90th percentile {deciles[-1]:.3f}")
+if share >= arguments.min_share:
+    print(f"PASS {share:.2f}% of nets within {100 * arguments.tolerance:g}% (at least {arguments.min_share:g}%)")
+else:
+    fail(f"{share:.2f}% of nets within {100 * arguments.tolerance:g}% (at least {arguments.min_share:g}%)")
