@@ -624,7 +624,7 @@ its status. The registers below are the ones that verification can observe.
      - CONFIG status_clear, ``core_rst_n``
    * - STATUS pending
      - A STATUS event while none is pending
-     - The STATUS word is sent, either reset
+     - The STATUS word is sent, ``core_rst_n``
    * - Credit count, 0 to 31
      - ``cancel_credit``
      - Each word sent, either reset
@@ -632,13 +632,15 @@ its status. The registers below are the ones that verification can observe.
      - INSTALL (see below)
      - RELEASE, SWEEP_DONE, ``core_rst_n``
 
-``os_rst_n`` alone leaves the sticky bits and the slot states as they are.
+``os_rst_n`` alone leaves the sticky bits, the pending STATUS word and the slot states as
+they are. The pending word is sent once the cancel receiver has reissued credits.
 
 A STATUS event is a refused INSTALL (reason 1), a refused RELEASE (reason 2), the protocol
 errors of one cycle (reason 3) or a CONFIG with status_report (reason 4). The block holds
 one pending STATUS word. An event while one is pending sets ``status_lost`` and is not
-queued, although it still sets its own sticky bit. When events meet in one cycle with
-none pending, the lowest reason is queued and the others set ``status_lost``.
+queued, although it still sets its own sticky bit. When a protocol error meets a STATUS
+event of an ingress message (reason 1, 2 or 4) in one cycle with none pending, the ingress
+message's event is queued and the protocol error sets ``status_lost``.
 
 Each slot is free, block-new or cancel-all.
 
@@ -956,9 +958,12 @@ What each reset does
        transferred on the egress are dropped)
      - cleared
      - cleared
-   * - Sweep lanes and walk positions, due store, lane queue, pending STATUS
+   * - Sweep lanes and walk positions, due store, lane queue
      - cleared
      - cleared
+   * - Pending STATUS word
+     - cleared
+     - kept
    * - Credit count
      - 0
      - 0

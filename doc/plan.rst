@@ -676,3 +676,12 @@ compile registers most of the compiler. We therefore correct the planned size to
 The outline follows from the synthesized area by script, at 52% starting utilization and
 1.4:1. The die is 150.7 um (north and south) by 210.9 um (west and east), and the core
 146.4 x 206.6 um with a 2.16 um margin.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 094a7f4, the last change to ``rtl/``. The reports of the first
+full layout pass asked for no RTL change: the routed block met setup and hold at every
+corner with the ECO stage, and the bench, coverage and the mutant draw of the sign-off's
+default seed passed. A later RTL change needs a reason from a report, a review or a failing
+test, and its commit names it.
