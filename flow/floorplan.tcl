@@ -1,17 +1,9 @@
 # NETLIST AREA
-# Each flop counts at the area of the scan flop that replaces it right after the floorplan, so
-# the starting utilization is that of the scan netlist.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive vt]} {
-    set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    if {$scan_master ne "NULL"} {
-      set master $scan_master
-    }
-  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
