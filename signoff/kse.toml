@@ -43,3 +43,37 @@ input_ns = [0.0, 0.390]
 output_ns = [0.0, 0.390]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_cdc.read_gray", "u_event_cdc.write_gray"]
+reason = "event FIFO pointers in Gray code, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_core.u_sync.first_stage", "u_core_reset_os.u_sync.first_stage"]
+reason = "raw core reset, an outside pin, into its synchronizers in both clock domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["os_rst_n"]
+to = ["u_os_reset_core.u_sync.first_stage", "u_os_reset_os.u_sync.first_stage"]
+reason = "raw order-state reset, an outside pin, into its synchronizers in both clock domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_event_cdc.read_in_reset", "u_event_cdc.write_in_reset"]
+reason = "each side's flush flag, held two cycles of the far clock, into a two-flop synchronizer there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_cdc.memory"]
+reason = "FIFO words, read only after the synchronized write pointer has passed them"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["event_data[63]"]
+reason = "bit 63 of an event word is zero by the interface and carries no record"
