@@ -150,7 +150,8 @@ plan* and *Orpiment-KSE interface*, and no requirement was eased. The runs are t
        from acceptance, so an order waiting at the closed ingress was never measured
        against the limit of 8 from arrival.
      - high
-     - Eight compile registers, ``ingress_ready`` falls only when an INSTALL could not get
-       one, a stated burst of 8 INSTALLs in any 128 cycles, and latency counted from the
-       first edge at which the message is presented.
+     - Eight compile registers and a stated burst of 8 INSTALLs in any 128 cycles, within
+       which a register is always free, so ``ingress_ready`` stays high. An INSTALL beyond
+       the burst waits at L0 (rule 6's one exception). Latency is counted from the first
+       edge at which the message is presented.
      - test=install_burst, test=workload
