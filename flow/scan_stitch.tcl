@@ -121,7 +121,9 @@ foreach mterm [$buffer_master getMTerms] {
 
 proc port_buffer {port input_net output_net buffer_master buffer_in buffer_out} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $buffer_master "${port}_scan_buffer"]
+  # The buffer's name carries the chain number without brackets. A bracket inside a name is read
+  # as a bus index by the parasitics and power readers, which then lose the buffer.
+  set buffer [odb::dbInst_create $block $buffer_master "[string map {[ _ ] {}} $port]_scan_buffer"]
   [$buffer findITerm $buffer_in] connect $input_net
   [$buffer findITerm $buffer_out] connect $output_net
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -164,7 +166,7 @@ proc untie {net} {
 }
 
 dict for {chain order} $chains {
-  set previous [odb::dbNet_create $block "scan_in\[$chain\]_buffered"]
+  set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
   port_buffer scan_in\[$chain\] [port_net scan_in\[$chain\]] $previous $buffer_master $buffer_in $buffer_out
   foreach inst $order {
     [$inst findITerm SI] connect $previous
