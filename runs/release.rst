@@ -62,3 +62,49 @@ same slacks (+68.6 ps setup, +10.1 ps hold in the flow's report); its sign-off i
 The flow's post-route figure (+68.6 ps) lay 4.0 ps below the sign-off's extracted setup slack
 (+72.6 ps), within the 20 ps that the stage margins aim at. The global-route estimate (+37.0
 ps) lay 35.6 ps below it, so the margins of the earlier stages are pessimistic on this layout.
+
+Release run (release-2)
+-----------------------
+
+A clean checkout of commit 3bc59b9, with the scan port buffers renamed, was built the same way
+and gave the same slacks in the flow's report. The whole sign-off on it, at that commit, gave
+SIGNOFF PASS, and ``runs/signoff.csv`` is now that run's ``--record`` output. The workload ran at
+89.4 mW, and the static drop was 1.28% on VDD and 1.44% on VSS.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 40 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 54 s
+   PASS  design       14 of 14 items passed, 70 s
+   PASS  structure    7 of 7 items passed, 82 s
+   PASS  grid         7 of 7 items passed, 114 s
+   PASS  equiv        6 of 6 items passed, 163 s
+   PASS  lvs          7 of 7 items passed, 503 s
+   PASS  crossings    7 of 7 items passed, 681 s
+   PASS  parasitics   3 of 3 items passed, 883 s
+   PASS  electrical   13 of 13 items passed, 883 s
+   PASS  slack        36 of 36 items passed, 887 s
+   PASS  corners      11 of 11 items passed, 887 s
+   PASS  macros       11 of 11 items passed, 985 s
+   PASS  coverage     3 of 3 items passed, 1088 s
+   PASS  bench        16 of 16 items passed, 1454 s
+   PASS  rtl          7 of 7 items passed, 1484 s
+   PASS  power        4 of 4 items passed, 1649 s
+   PASS  constrained  19 of 19 items passed, 1742 s
+   PASS  clocks       16 of 16 items passed, 1743 s
+   PASS  exceptions   3 of 3 items passed, 1743 s
+   PASS  sdc          23 of 23 items passed, 1743 s
+   PASS  routing      6 of 6 items passed, 1784 s
+   PASS  ir           2 of 2 items passed, 1951 s
+   PASS  gatesim      24 of 24 items passed, 2137 s
+   PASS  drc          3 of 3 items passed, 2343 s
+   PASS  mutants      2 of 2 items passed, 2547 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

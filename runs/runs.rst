@@ -81,6 +81,15 @@ give.
      - 0
      - 95,617
      - 13,625
+   * - release-2
+     - whole sign-off, PASS
+     - +72.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 95,617
+     - 13,625
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires estimated by
 fan-out. Layout slacks are the flow's own until route-2; eco-1's are the sign-off's, extracted.

@@ -9,6 +9,7 @@ kse,exceptions,30
 kse,hold_slack_ns,0.008972
 kse,max_delays_ns,0.9697
 kse,period_ns,0.969697
+kse,power_mw,89.43
 kse,setup_slack_ns,0.072617
 kse,synth_cells,84761
 kse,timed_endpoints,66382
