@@ -56,11 +56,12 @@ ROUTE_LAYER_SETTINGS = MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_L
   MIN_CLK_ROUTING_LAYER=$(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER = //p' flow/config.mk) \
   GLOBAL_ROUTE_TCL=$(abspath flow/global_route.tcl)
 
-# $(1) script, $(2) log, $(3) environment. The log keeps the tool's output and the result lines are
-# shown. A run that stops without a verdict fails, and its log is renamed so that make runs it again.
+# $(1) script, $(2) log, $(3) environment, $(4) the program, openroad where it is not given. The log
+# keeps the tool's output and the result lines are shown. A run that stops without a verdict fails,
+# and its log is renamed so that make runs it again.
 define layout_check
 	@mkdir -p $(dir $(2))
-	@env LEFS="$(LAYOUT_CHECKS_LEFS)" $(3) $(LAYOUT_CHECKS_OPENROAD) -exit -no_init -threads $(LAYOUT_CHECKS_THREADS) \
+	@env LEFS="$(LAYOUT_CHECKS_LEFS)" $(3) $(or $(4),$(LAYOUT_CHECKS_OPENROAD)) -exit -no_init -threads $(LAYOUT_CHECKS_THREADS) \
 	  $(LAYOUT_CHECKS_SCRIPTS)/$(1) > $(2) 2>&1; status=$$?; \
 	  grep -E '^(FIGURE|INFO|PASS|FAIL)' $(2); \
 	  if [ $$status -eq 0 ] && ! grep -q '^PASS' $(2); then status=1; fi; \
@@ -79,7 +80,7 @@ define expect_failure
 	@echo "PASS $(1) fails on the bad input"
 endef
 
-.PHONY: own-checks check-clock-tree check-utilization check-utilization-floorplan check-utilization-final check-slvt check-idle-power check-rc-correlation \
+.PHONY: rc-tool own-checks check-clock-tree check-utilization check-utilization-floorplan check-utilization-final check-slvt check-idle-power check-rc-correlation \
   check-stage-guard rc-fit stage-correlation check-clock-tree-bad check-utilization-bad check-slvt-bad \
   check-idle-power-bad check-rc-correlation-bad check-stage-guard-bad
 
@@ -217,23 +218,35 @@ check-idle-power-bad: $(POWER_DIR)/idle.saif $(POWER_DIR)/workload.saif
 
 # RC CORRELATION
 # rc-fit writes flow/layer_rc.tcl from the kit's set. check-rc-correlation judges the committed set.
+# The routed layout is extracted as sign-off extracts it, in openroad. The estimate is the flow's
+# own: its router, RC_ESTIMATE_TOOL, routes the same placement again and estimates it. A run
+# without that program fails.
 RC_DEF ?= $(FINAL_DEF)
 RC_DIR ?= $(LAYOUT_CHECKS_DIR)/rc
 RC_FIT_LAYERS := M2 M3 M4 M5 M6 M7
 RC_RUN ?= $(notdir $(RC_DEF))
+RC_ESTIMATE_TOOL ?=
+RC_ESTIMATE_SETTINGS = LIBS="$(LIBS_TT)" DEF=$(RC_DEF) SDC=$(SDC_func) $(ROUTE_LAYER_SETTINGS)
 
-rc-fit:
-	$(call layout_check,rc_nets.tcl,$(RC_DIR)/fit/rc_nets.log,\
-	  LIBS="$(LIBS_TT)" DEF=$(RC_DEF) RCX_RULES=$(RCX_RULES) LAYER_RC=$(KIT_LAYER_RC) OUT_DIR=$(RC_DIR)/fit \
-	  BASIS_LAYERS="$(RC_FIT_LAYERS)" $(ROUTE_LAYER_SETTINGS))
+rc-tool:
+	@if [ -z "$(RC_ESTIMATE_TOOL)" ] || ! command -v $(RC_ESTIMATE_TOOL) > /dev/null; then \
+	  echo "FAIL no router for the estimate: RC_ESTIMATE_TOOL is '$(RC_ESTIMATE_TOOL)'"; exit 1; fi
+
+$(RC_DIR)/%/extracted.spef: $(RC_DEF)
+	$(call layout_check,rc_extract.tcl,$(RC_DIR)/$*/rc_extract.log,\
+	  DEF=$(RC_DEF) RCX_RULES=$(RCX_RULES) OUT_DIR=$(RC_DIR)/$*)
+
+rc-fit: rc-tool $(RC_DIR)/fit/extracted.spef
+	$(call layout_check,rc_estimate.tcl,$(RC_DIR)/fit/rc_estimate.log,\
+	  $(RC_ESTIMATE_SETTINGS) LAYER_RC=$(KIT_LAYER_RC) OUT_DIR=$(RC_DIR)/fit BASIS_LAYERS="$(RC_FIT_LAYERS)",\
+	  $(RC_ESTIMATE_TOOL))
 	cd $(LAYOUT_CHECKS_SCRIPTS) && python3 rc_fit.py --data $(RC_DIR)/fit --layers $(RC_FIT_LAYERS) \
 	  --base $(KIT_LAYER_RC) --run "$(RC_RUN)" --min-length $(RC_MIN_LENGTH_UM) --tolerance $(RC_TOLERANCE) \
 	  --clock-layer $(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER = //p' flow/config.mk) --output $(LAYER_RC)
 
-$(RC_DIR)/check/estimated.spef: $(RC_DEF) $(LAYER_RC)
-	$(call layout_check,rc_nets.tcl,$(RC_DIR)/check/rc_nets.log,\
-	  LIBS="$(LIBS_TT)" DEF=$(RC_DEF) RCX_RULES=$(RCX_RULES) LAYER_RC=$(LAYER_RC) OUT_DIR=$(RC_DIR)/check \
-	  $(ROUTE_LAYER_SETTINGS))
+$(RC_DIR)/check/estimated.spef: $(RC_DIR)/check/extracted.spef $(LAYER_RC) | rc-tool
+	$(call layout_check,rc_estimate.tcl,$(RC_DIR)/check/rc_estimate.log,\
+	  $(RC_ESTIMATE_SETTINGS) LAYER_RC=$(LAYER_RC) OUT_DIR=$(RC_DIR)/check,$(RC_ESTIMATE_TOOL))
 
 RC_DATA ?= $(RC_DIR)/check
 

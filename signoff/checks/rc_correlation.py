@@ -4,7 +4,7 @@ import statistics
 from rc_data import DataError, fail, long_nets, read_lengths, read_spef_caps
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--data", required=True, help="folder written by rc_nets.tcl")
+parser.add_argument("--data", required=True, help="folder written by rc_extract.tcl and rc_estimate.tcl")
 parser.add_argument("--min-length", type=float, required=True, help="um")
 parser.add_argument("--tolerance", type=float, required=True, help="relative error, as a fraction")
 parser.add_argument("--min-share", type=float, required=True, help="percent of nets")

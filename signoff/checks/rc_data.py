@@ -70,6 +70,30 @@ def read_lengths(path):
     return lengths
 
 
+def read_layer_lengths(path, layers):
+    """Wire length of each net on each of the layers in um, from report_wire_length -verbose."""
+    if not os.path.isfile(path):
+        raise DataError(f"cannot read {path}")
+    lengths = {}
+    with open(path) as report:
+        header = report.readline().split()
+        columns = []
+        for layer in layers:
+            if f"{layer}_wl" not in header:
+                raise DataError(f"{path}: no column {layer}_wl in {' '.join(header)}")
+            columns.append(header.index(f"{layer}_wl"))
+        for line in report:
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) < len(header):
+                raise DataError(f"{path}: cannot read {line.strip()}")
+            lengths[net_name(fields[1])] = [float(fields[column]) for column in columns]
+    if not lengths:
+        raise DataError(f"{path}: no nets")
+    return lengths
+
+
 def long_nets(lengths, extracted, minimum_um):
     return sorted(name for name, length in lengths.items()
                   if length > minimum_um and extracted.get(name, 0.0) > 0.0)

@@ -3,10 +3,10 @@ import re
 
 import numpy
 
-from rc_data import DataError, fail, long_nets, read_lengths, read_spef_caps
+from rc_data import DataError, fail, long_nets, read_layer_lengths, read_lengths, read_spef_caps
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--data", required=True, help="folder written by rc_nets.tcl with BASIS_LAYERS")
+parser.add_argument("--data", required=True, help="folder written by rc_extract.tcl and by rc_estimate.tcl with BASIS_LAYERS")
 parser.add_argument("--layers", required=True, nargs="+", help="routing layers to fit")
 parser.add_argument("--base", required=True, help="RC set that gives resistances, vias and other layers")
 parser.add_argument("--run", required=True, help="run named in the output's first line")
@@ -36,6 +36,7 @@ try:
     extracted = read_spef_caps(f"{arguments.data}/extracted.spef")
     lengths = read_lengths(f"{arguments.data}/routed_lengths.txt")
     basis = {layer: read_spef_caps(f"{arguments.data}/basis_{layer}.spef") for layer in arguments.layers}
+    routed_by_layer = read_layer_lengths(f"{arguments.data}/routed_lengths.txt", arguments.layers)
 except DataError as error:
     fail(str(error))
 nets = [name for name in long_nets(lengths, extracted, arguments.min_length)
@@ -62,23 +63,37 @@ def positive_fit(rows, values):
     fail("no positive fit")
 
 
-def within_share(capacitance):
-    error = lengths_by_layer @ capacitance / targets - 1.0
+def within_share(capacitance, rows=lengths_by_layer):
+    error = rows @ capacitance / targets - 1.0
     return 100.0 * numpy.mean(numpy.abs(error) <= arguments.tolerance), error
 
 
-weighted = lengths_by_layer / targets[:, None]
-used = numpy.ones(len(nets), dtype=bool)
-best_share = -1.0
-for trim in range(12):
-    capacitance = positive_fit(weighted[used], numpy.ones(used.sum()))
-    for scale in numpy.linspace(0.9, 1.1, 101):
-        share, error = within_share(capacitance * scale)
-        if share > best_share:
-            best_share = share
-            best = capacitance * scale
-    share, error = within_share(capacitance)
-    used = numpy.abs(error) <= numpy.quantile(numpy.abs(error), 0.95 - 0.05 * trim)
+def best_fit(rows):
+    """Share-maximising positive capacitances for these per-layer lengths, and the share."""
+    weighted = rows / targets[:, None]
+    used = numpy.ones(len(nets), dtype=bool)
+    best_share = -1.0
+    best = None
+    for trim in range(12):
+        capacitance = positive_fit(weighted[used], numpy.ones(used.sum()))
+        for scale in numpy.linspace(0.9, 1.1, 101):
+            share, error = within_share(capacitance * scale, rows)
+            if share > best_share:
+                best_share = share
+                best = capacitance * scale
+        share, error = within_share(capacitance, rows)
+        used = numpy.abs(error) <= numpy.quantile(numpy.abs(error), 0.95 - 0.05 * trim)
+    return best, best_share
+
+
+best, best_share = best_fit(lengths_by_layer)
+
+# FIT ON THE ROUTED LENGTHS
+# The same fit on each net's routed length per layer shows how far values per layer and micron
+# follow the extraction where lengths and layers are those of the routed wires. It is reported
+# beside the fit and does not enter the set.
+routed_rows = numpy.array([routed_by_layer[name] for name in nets])
+_, routed_share = best_fit(routed_rows)
 start_share, _ = within_share(numpy.array([layer_rc[layer][1] for layer in arguments.layers]))
 
 for index, layer in enumerate(arguments.layers):
@@ -104,5 +119,8 @@ with open(arguments.output, "w") as output:
         output.write(f"set_layer_rc -via {via} -resistance {resistance:.5E}\n")
     output.write(f"set_wire_rc -signal -resistance {signal_resistance:.5E} -capacitance {signal_capacitance:.5E}\n")
     output.write(f"set_wire_rc -clock -layer {arguments.clock_layer}\n")
+print(f"INFO with each net's routed length on each layer, the best per-layer set puts {routed_share:.2f}% "
+      f"within {100 * arguments.tolerance:g}%")
 print(f"FIGURE rc_fit_within_10pct_share {best_share:.2f}")
+print(f"FIGURE rc_fit_routed_lengths_within_10pct_share {routed_share:.2f}")
 print(f"PASS wrote {arguments.output}")

@@ -1,40 +1,41 @@
 source [file join [file dirname [info script]] layout_session.tcl]
 
-set rules [input_files RCX_RULES]
 set layer_rc [input_files LAYER_RC]
 set route_settings [input_files GLOBAL_ROUTE_TCL]
+set sdc [input_files SDC]
 set out [input_value OUT_DIR]
 file mkdir $out
 
-# EXTRACTION
-# The routed wires are extracted with the platform's rules, as sign-off does.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr routed
-  }
+# SESSION AS AT THE FLOW'S GLOBAL ROUTE
+# This script runs in the flow's own router, whose estimate the flow uses. As in the flow, the RC
+# set and the constraints are read first, clocks are propagated, and the router is timing-driven.
+# Liberty must be read, since the set's values are in its units.
+if {![info exists ::env(LIBS)] || $::env(LIBS) eq ""} {
+  fail_check "no Liberty given, so the RC set has no units"
 }
-if {$routed == 0} {
-  fail_check "$::env(DEF) has no routed wires"
-}
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $rules
-write_spef $out/extracted.spef
-report_wire_length -net * -detailed_route -file $out/routed_lengths.txt
+source $layer_rc
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# The wires are removed, and the same placement is routed again with the flow's own settings.
+# The wires are removed, and the same placement is routed again with the flow's settings: its
+# layer hook, pin access, and the stock global-route arguments.
+set wired 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr wired
   }
 }
+if {$wired == 0} {
+  fail_check "$::env(DEF) has no routed wires"
+}
 source $route_settings
-global_route -congestion_iterations 30
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 5
 report_wire_length -net * -global_route -verbose -file $out/global_lengths.txt
 
 # ESTIMATE WITH THE RC SET
-source $layer_rc
 estimate_parasitics -global_routing -spef_file $out/estimated.spef
 
 # ONE LAYER AT A TIME
@@ -51,4 +52,4 @@ foreach layer $basis_layers {
   }
   estimate_parasitics -global_routing -spef_file $out/basis_$layer.spef
 }
-puts "PASS $routed routed nets extracted and estimated at global route into $out"
+puts "PASS $wired nets routed again and estimated at global route into $out"
