@@ -4,6 +4,10 @@ LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
 LAYOUT_THREADS := 4
 
+# The RC correlation and fit estimate with the flow's own router, laypnr. Exported, since the layout
+# checks run in make sessions of their own.
+export RC_ESTIMATE_TOOL := $(LAYPNR)
+
 LAYOUT_DIR := $(abspath $(BUILD)/kse/layout)
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/kse/base
 SYNTH_NETLIST ?= $(abspath $(BUILD)/kse/synth/kse.v)
