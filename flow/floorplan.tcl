@@ -1,10 +1,24 @@
 # NETLIST AREA
+# The starting utilization is that of the netlist that placement starts from, in which every flop
+# is already its scan twin (scan_replace.tcl, after this step). Each DFFHQN counts at the area of
+# the SDFH of the same drive and Vt.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
+set synthesized_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set synthesized_area [expr {$synthesized_area + $area}]
+  if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive vt]} {
+    set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$scan_master eq "NULL"} {
+      utl::error FLW 705 "No scan flop SDFHx${drive}_ASAP7_75t_$vt for [$inst getName]."
+    }
+    set master $scan_master
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set cell_area [expr {$cell_area + $area}]
 }
 
 # ROW GRID
@@ -36,6 +50,8 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 unset ::env(CORE_UTILIZATION)
-utl::report [format "Floorplan: cell area %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+utl::report [format "Floorplan: synthesized cell area %.1f um2, %.1f%% of the core" $synthesized_area \
+  [expr {100.0 * $synthesized_area / ($core_width * $core_height)}]]
+utl::report [format "Floorplan: scan cell area %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $die_width $die_height $core_width $core_height \
   [expr {100.0 * $cell_area / ($core_width * $core_height)}]]

@@ -85,9 +85,14 @@ set right_x [expr {$channel_centre + $channel / 2.0}]
 # an edge leaves the M4 pins no via site and the router shorts their vias to the macro's supply
 # bars. The pairs repeat every 5.4 um from 0.048 um inside the core (VDD, then VSS, 0.312 um in
 # all), and the 16.16 um channel is within 0.04 um of three pitches, so both edges land in a gap.
+# The M5 tracks repeat every 0.048 um, and 5.4 um is 112.5 of them, so one strap pitch further
+# the pins sit half a track off. Only every second gap (10.8 um, 225 tracks) keeps the pins where
+# they were on the track grid when the column first routed clean; the gap one strap pitch off
+# left 1,436 spacing faults between the pin vias and the macro's M4 supply bars.
 set strap_pitch 5.4
+set snap_pitch [expr {2.0 * $strap_pitch}]
 set gap_centre [expr {$core_left + 0.048 + 0.312 + (5.4 - 0.312) / 2.0}]
-set right_x [expr {$gap_centre + round(($right_x - $gap_centre) / $strap_pitch) * $strap_pitch}]
+set right_x [expr {$gap_centre + round(($right_x - $gap_centre) / $snap_pitch) * $snap_pitch}]
 set left_x [expr {$right_x - $channel - $table_width}]
 set upper_y $column_centre
 set lower_y [expr {$column_centre - $table_height}]
