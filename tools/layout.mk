@@ -159,22 +159,25 @@ gds: $(FINAL_GDS)
 
 # HAND-OFF VIEWS
 # Each corner's Liberty and SPEF come from a session that loads that corner alone, and from
-# constraints without the driving cell, which the timing model would count into every arc.
+# constraints without the driving cell, which the timing model would count into every arc. The
+# typical corner takes the kit's TT cells and the SRAMs' only (typical) views.
 HANDOFF_DIR := $(abspath $(BUILD)/kse/handoff)
 HANDOFF_RESULTS := $(LAYOUT_DIR)/results/asap7/kse/handoff
 HANDOFF_SDC := $(HANDOFF_RESULTS)/kse_views.sdc
+HANDOFF_CORNERS := slow fast typical
 
 handoff: $(FINAL_GDS) flow/handoff.tcl
 	mkdir -p $(HANDOFF_RESULTS) $(HANDOFF_DIR)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_SDC)
-	@for corner in slow fast; do \
+	@for corner in $(HANDOFF_CORNERS); do \
 		$(LAYOUT_FLOW) FLOW_VARIANT=handoff CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff.tcl) \
+			TYPICAL_LIB_FILES="$(KIT_LIBS_TT) $(KIT_MACRO_LIBS)" \
 			RUN_LOG_NAME_STEM=handoff_$$corner ODB_FILE=$(FINAL_DIR)/kse.odb SDC_FILE=$(HANDOFF_SDC) \
 			|| exit 1; \
 	done
 	cp $(HANDOFF_RESULTS)/kse.lef $(HANDOFF_RESULTS)/kse.sdc $(HANDOFF_DIR)/
-	cp $(HANDOFF_RESULTS)/kse_slow.lib $(HANDOFF_RESULTS)/kse_fast.lib $(HANDOFF_DIR)/
-	cp $(HANDOFF_RESULTS)/kse_slow.spef $(HANDOFF_RESULTS)/kse_fast.spef $(HANDOFF_DIR)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RESULTS)/kse_$(corner).lib $(HANDOFF_RESULTS)/kse_$(corner).spef) \
+		$(HANDOFF_DIR)/
 	cp $(FINAL_DIR)/kse.gds $(FINAL_DIR)/kse.v $(HANDOFF_DIR)/
 	@ls -l $(HANDOFF_DIR)
 
