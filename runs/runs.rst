@@ -90,8 +90,28 @@ give.
      - 0
      - 95,617
      - 13,625
+   * - util-1
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - 0
+     - 1,436
+     - -
+     - -
+   * - util-2
+     - final, flow's report
+     - +51.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - -
+     - -
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires estimated by
 fan-out. Layout slacks are the flow's own until route-2; eco-1's are the sign-off's, extracted.
-Cells are placed instances without taps and fill from place-1 on. The records are in
-this folder, one file for each run.
+Cells are placed instances without taps and fill from place-1 on. util-1 and util-2 were
+trial layouts for the core sized to the scan netlist (``floorplan.rst``). The RC fits and
+checks on the release-2 layout (rc-fit-1, rc-fit-2, rc-check-2) are in ``rc.rst``. The records
+are in this folder, one file for each run or group of runs.

@@ -1,7 +1,7 @@
 import argparse
 import statistics
 
-from rc_data import DataError, fail, long_nets, read_lengths, read_spef_caps
+from rc_data import DataError, fail, long_nets, read_lengths, read_pin_counts, read_spef_caps
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--data", required=True, help="folder written by rc_extract.tcl and rc_estimate.tcl")
@@ -14,6 +14,7 @@ try:
     extracted = read_spef_caps(f"{arguments.data}/extracted.spef")
     estimated = read_spef_caps(f"{arguments.data}/estimated.spef")
     lengths = read_lengths(f"{arguments.data}/routed_lengths.txt")
+    pins = read_pin_counts(f"{arguments.data}/routed_lengths.txt")
 except DataError as error:
     fail(str(error))
 
@@ -33,6 +34,27 @@ print(f"INFO {len(nets)} nets longer than {arguments.min_length:g} um, {within} 
       f"{100 * arguments.tolerance:g}%, {missing} without an estimate")
 print(f"INFO estimated over extracted: median {statistics.median(ratios):.3f}, "
       f"10th percentile {deciles[0]:.3f}, 90th percentile {deciles[-1]:.3f}")
+
+# GROUPS
+# The same figures for groups of the nets, to show where the estimate departs. Clock-tree nets
+# are those that the tree builder named clknet_.
+groups = [
+    ("2 pins", lambda name: pins.get(name, 0) == 2),
+    ("3 to 10 pins", lambda name: 3 <= pins.get(name, 0) <= 10),
+    ("over 10 pins", lambda name: pins.get(name, 0) > 10),
+    ("over 100 um", lambda name: lengths[name] > 100.0),
+    ("clock-tree nets", lambda name: name.startswith("clknet_")),
+]
+for label, member in groups:
+    group = [ratio for name, ratio in zip(nets, ratios) if member(name)]
+    if len(group) < 10:
+        print(f"INFO {label}: {len(group)} nets, too few for figures")
+        continue
+    group_deciles = statistics.quantiles(group, n=10)
+    group_within = 100.0 * sum(1 for ratio in group if abs(ratio - 1.0) <= arguments.tolerance) / len(group)
+    print(f"INFO {label}: {len(group)} nets, median {statistics.median(group):.3f}, 10th percentile "
+          f"{group_deciles[0]:.3f}, 90th percentile {group_deciles[-1]:.3f}, {group_within:.1f}% within")
+
 if share >= arguments.min_share:
     print(f"PASS {share:.2f}% of nets within {100 * arguments.tolerance:g}% (at least {arguments.min_share:g}%)")
 else:

@@ -70,6 +70,23 @@ def read_lengths(path):
     return lengths
 
 
+def read_pin_counts(path):
+    """Number of pins of each net, from report_wire_length's file."""
+    if not os.path.isfile(path):
+        raise DataError(f"cannot read {path}")
+    pins = {}
+    with open(path) as report:
+        header = report.readline().split()
+        if "#pins" not in header:
+            raise DataError(f"{path}: no #pins column in {' '.join(header)}")
+        column = header.index("#pins")
+        for line in report:
+            fields = line.split()
+            if fields:
+                pins[net_name(fields[1])] = int(fields[column])
+    return pins
+
+
 def read_layer_lengths(path, layers):
     """Wire length of each net on each of the layers in um, from report_wire_length -verbose."""
     if not os.path.isfile(path):
