@@ -35,18 +35,23 @@ early: $(PLACED_DEF)
 # signoff rebuilds the block from synthesis to GDS, the ECO included, writes the hand-off views,
 # and runs the whole sign-off and our own scripts. Every step runs, and the target fails if any
 # of them failed.
+# The own layout checks read the parasitics that the sign-off run extracted at each corner, and
+# the stage guard its worst setup slack.
 SIGNOFF_STEPS := signoff-run scan-shift reset-x own-checks
+SIGNOFF_OUT := $(abspath $(BUILD)/signoff/kse)
+SIGNOFF_CHECK_INPUTS := SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
+  SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
 
 signoff: gds handoff
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { failed=1; echo "step failed: $$step"; }; \
+	  $(MAKE) --no-print-directory $$step $(SIGNOFF_CHECK_INPUTS) || { failed=1; echo "step failed: $$step"; }; \
 	done; \
 	exit $$failed
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/kse
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
 
 # CI
 # Each step runs whatever failed before it, and the last line counts the steps.

@@ -23,7 +23,9 @@ SPEF_SS ?= $(FINAL_SPEF)
 SPEF_TT ?= $(FINAL_SPEF)
 SPEF_FF ?= $(FINAL_SPEF)
 FLOORPLAN_LAYOUT ?= $(LAYOUT_RUN)/2_floorplan.def
-FLOW_ESTIMATE_REPORT ?= $(abspath $(BUILD)/kse/layout/reports/asap7/kse/base/5_global_route.rpt)
+# The flow's post-route estimate is its final report on the run that is handed on (the ECO run).
+FLOW_FINAL_VARIANT ?= eco
+FLOW_ESTIMATE_REPORT ?= $(abspath $(BUILD)/kse/layout/reports/asap7/kse/$(FLOW_FINAL_VARIANT)/6_finish.rpt)
 SIGNOFF_REPORT ?=
 SDC_func ?= $(abspath constraints/kse_func.sdc)
 SDC_shift ?= $(abspath constraints/kse_shift.sdc)
@@ -265,14 +267,17 @@ check-rc-correlation-bad: $(RC_DIR)/check/estimated.spef
 
 # STAGE GUARD BANDS
 # The flow's post-route estimate is held to the extracted slack: sign-off's, once SIGNOFF_REPORT names
-# its report.json, else our own extraction at the slow corner.
+# its report.json, else our own extraction at the slow corner. stage-correlation gives the data for
+# the stage margins: each stage's estimate of the final layout, made by the flow's router as the
+# RC correlation's is, against the extraction timed in openroad.
 SETUP_DIR ?= $(LAYOUT_CHECKS_DIR)/setup
 STAGE_STAGES := place cts global_route extracted
+stage_tool = $(if $(filter extracted,$(1)),,$(RC_ESTIMATE_TOOL))
 
-$(SETUP_DIR)/%.log: $(FINAL_DEF)
+$(SETUP_DIR)/%.log: $(FINAL_DEF) | rc-tool
 	$(call layout_check,setup_correlation.tcl,$@,\
 	  LIBS="$(LIBS_SS)" DEF=$(FINAL_DEF) SDC=$(SDC_func) SPEF=$(SPEF_SS) LAYER_RC=$(LAYER_RC) STAGE=$* \
-	  $(ROUTE_LAYER_SETTINGS))
+	  $(ROUTE_LAYER_SETTINGS),$(call stage_tool,$*))
 
 stage-correlation: $(foreach stage,$(STAGE_STAGES),$(SETUP_DIR)/$(stage).log)
 	@grep -h '^FIGURE' $^

@@ -29,7 +29,8 @@ switch -- $stage {
       }
     }
     source [input_files GLOBAL_ROUTE_TCL]
-    global_route -congestion_iterations 30
+    pin_access
+    global_route -congestion_iterations 30 -congestion_report_iter_step 5
     source [input_files LAYER_RC]
     estimate_parasitics -global_routing
   }
@@ -39,11 +40,10 @@ switch -- $stage {
 }
 
 # WORST SETUP SLACK
-sta::redirect_string_begin
-report_worst_slack -max
-set report [sta::redirect_string_end]
-if {![regexp {worst slack max\s+(-?[0-9.]+)} $report -> slack]} {
-  fail_check "cannot read the worst setup slack from: $report"
+# The worst slack comes in the session's time unit, which the kit's Liberty gives in ps.
+set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {![string is double -strict $slack]} {
+  fail_check "cannot read the worst setup slack: $slack"
 }
 puts [format "FIGURE setup_wns_ps_%s %.2f" $stage $slack]
 puts [format "PASS setup slack at %s read" $stage]
