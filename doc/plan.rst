@@ -529,6 +529,24 @@ leaves them unusable. Macros are therefore flush with an edge or with another ma
 at least 14 um apart. The tap insertion also keeps rows 2 um from every macro edge, so a
 14 um channel has 10 um of rows.
 
+RC set and correlation data
+---------------------------
+
+The flow estimates wires with a per-layer RC set, ``flow/layer_rc.tcl``. Its resistances are the
+kit's. Its capacitances are fitted by ``make rc-fit`` on a routed layout: the routed wires are
+extracted with the platform's rules as sign-off extracts them, the flow's own router routes the
+same placement again and estimates it one layer at a time, and a least-squares fit on the
+relative error, trimmed in rounds, picks the values that put the most nets over 20 um within
+10%. ``make check-rc-correlation`` then holds the committed set to the requirement on the final
+layout: estimated wire capacitance at global route within 10% of extraction for 90% of those
+nets. Its data (the extracted and estimated SPEF, both length reports) is the correlation data
+handed on with the flow.
+
+The extraction spreads by about a tenth around any value per layer and micron, from coupling to
+the neighbours, so a per-layer set does not reach 90% on this block: the fit on the release-2
+layout put 65.5% of the nets within 10%, and a fit on the routed per-layer lengths themselves
+53.6% (``runs/rc.rst``).
+
 Verification plan
 =================
 
@@ -673,9 +691,16 @@ queue take most of the cancel queue, the eight-message egress queue takes 7,600 
 compile registers most of the compiler. We therefore correct the planned size to about
 85,000 cells. The specification's locked planned size of 100,000 cells admits this.
 
-The outline follows from the synthesized area by script, at 52% starting utilization and
-1.4:1. The die is 150.7 um (north and south) by 210.9 um (west and east), and the core
-146.4 x 206.6 um with a 2.16 um margin.
+The outline follows from the area of the netlist that placement starts from by script, at 52%
+starting utilization and 1.4:1. Every flop is counted as its scan twin, since the scan swap
+follows the floorplan (15,992 flops, 1,166.5 um2 more than the synthesized netlist). The die is
+155.466 um (north and south) by 217.620 um (west and east), 33,832 um2, and the core
+151.146 x 213.300 um with a 2.16 um margin; with the taps the floorplan holds 52.4%.
+
+The mask-table column snaps to a gap between core M5 strap pairs, which repeat every 5.4 um.
+Only every second gap (10.8 um, 225 M5 tracks of 0.048 um) keeps the macro pins in the same
+place on the M5 track grid: the gap between them, half a track off, left 1,436 spacing faults
+between the pin vias and the tables' own M4 supply bars.
 
 RTL freeze
 ==========
