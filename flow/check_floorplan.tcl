@@ -42,7 +42,9 @@ hold {abs($aspect - 1.4) <= 0.014} [format "outline %.2f x %.2f um, height over 
 hold {$::env(CORE_ASPECT_RATIO) == 1.4} "setting CORE_ASPECT_RATIO $::env(CORE_ASPECT_RATIO)"
 
 # UTILIZATION
-# The starting figure counts the synthesized netlist's cells and macros over the core.
+# The starting figure counts the cells and macros of the netlist that placement starts from over
+# the core: the synthesized netlist with every DFFHQN counted as the SDFH of the same drive and
+# Vt, which the scan swap after the floorplan puts in its place.
 proc master_area {master} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -51,6 +53,9 @@ set netlist_area 0.0
 set netlist [open $::env(RESULTS_DIR)/1_2_yosys.v]
 while {[gets $netlist line] >= 0} {
   if {[regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S} $line -> cell]} {
+    if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $cell -> drive vt]} {
+      set cell SDFHx${drive}_ASAP7_75t_$vt
+    }
     set master [[ord::get_db] findMaster $cell]
     if {$master ne "NULL"} {
       set netlist_area [expr {$netlist_area + [master_area $master]}]
@@ -59,7 +64,7 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set start [expr {100.0 * $netlist_area / $core_area}]
-hold {abs($start - 52.0) <= 3.0} [format "starting utilization %.1f%% (52 +- 3)" $start]
+hold {abs($start - 52.0) <= 1.0} [format "starting utilization %.1f%% (52 +- 1)" $start]
 hold {$::env(CORE_UTILIZATION) == 52} "setting CORE_UTILIZATION $::env(CORE_UTILIZATION)"
 set placed_area 0.0
 foreach inst [$block getInsts] {
