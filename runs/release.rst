@@ -108,3 +108,111 @@ SIGNOFF PASS, and ``runs/signoff.csv`` is now that run's ``--record`` output. Th
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS kse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release run (release-3)
+-----------------------
+
+A clean checkout of commit 9d345c7 (core sized for the scan netlist, the table column on every
+second strap gap, the RC set refitted with the flow's estimate) was built with ``make signoff``.
+The layout closed with 0 router violations; the flow's final report gave setup +56.9 ps at SS
+and hold +10.1 ps at FF. The whole sign-off, on that commit, failed only the record check,
+since the outline had grown past the recorded one:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1121 s
+   PASS  power        4 of 4 items passed, 1366 s
+   PASS  ir           2 of 2 items passed, 1672 s
+   FAIL  record       15 of 17 items passed, 0 s
+           fail core_area_um2: 32239, recorded as 29986 (within 600)
+           fail die_area_um2: 33833, recorded as 31523 (within 630)
+   SIGNOFF FAIL kse (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup at SS +71.8 ps (TT +223.6, FF +280.4), hold at FF +9.5 ps, shift setup at SS
++537.7 ps, power 89.2 mW, static drop 1.40%, die 155.466 x 217.620 um (33,833 um2), 95,793 placed
+cells, clock latency 265 ps and skew 21.9 ps. The run was stopped after the sign-off: the stage
+data on its layout (``flow/stage_margins.mk``) set every stage margin to 0, which changes the
+layout, so release-4 followed. The sign-off's extracted slack lay 14.9 ps above the flow's
+final figure.
+
+Release run (release-4)
+-----------------------
+
+The stage data of release-3, estimated by the flow's own router, set every stage margin to 0
+(``flow/stage_margins.mk``). A clean checkout of commit 3fd6c12 was built with
+``make gds handoff`` in 3 min 55 s and gave the same layout as the trial margins-1 (the final DEFs are equal
+but for their date lines): global route +15.8 ps at the routing gate, detailed route to 0
+violations, the flow's final report +20.3 ps setup at SS and +10.1 ps hold at FF. The checkout
+was then brought to commit 48c1d88, which changed only the CI floorplan check, and the whole
+sign-off ran on it with ``--record``, which wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  design       14 of 14 items passed, 81 s
+   PASS  placement    4 of 4 items passed, 108 s
+   PASS  equiv        6 of 6 items passed, 148 s
+   PASS  crossings    7 of 7 items passed, 155 s
+   PASS  lvs          7 of 7 items passed, 333 s
+   PASS  grid         7 of 7 items passed, 476 s
+   PASS  parasitics   3 of 3 items passed, 734 s
+   PASS  electrical   13 of 13 items passed, 734 s
+   PASS  slack        36 of 36 items passed, 736 s
+   PASS  corners      11 of 11 items passed, 736 s
+   PASS  bench        16 of 16 items passed, 748 s
+   PASS  coverage     3 of 3 items passed, 796 s
+   PASS  macros       11 of 11 items passed, 853 s
+   PASS  power        4 of 4 items passed, 1228 s
+   PASS  rtl          7 of 7 items passed, 1272 s
+   PASS  routing      6 of 6 items passed, 1432 s
+   PASS  ir           2 of 2 items passed, 1510 s
+   PASS  constrained  19 of 19 items passed, 1596 s
+   PASS  clocks       16 of 16 items passed, 1596 s
+   PASS  exceptions   3 of 3 items passed, 1597 s
+   PASS  sdc          23 of 23 items passed, 1597 s
+   PASS  gatesim      24 of 24 items passed, 1764 s
+   PASS  drc          3 of 3 items passed, 1954 s
+   PASS  mutants      2 of 2 items passed, 2137 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Static drop: VDD 1.2734% (8.91 mV at the group table), VSS 1.3974% (9.78 mV at the high trader
+table). Workload power 89.1 mW, of which 66.4 mW in the SRAMs.
+
+The own scripts ran on the same build, with sign-off's SPEF at each corner and its report
+(``make scan-shift reset-x own-checks`` with the inputs that ``make signoff`` passes):
+
+.. code-block:: text
+
+   SCAN PASS: 16 chains, 15992 flops
+   PASS core_clk insertion 305.3 ps (at most 350) at SS func
+   PASS core_clk skew 28.6 ps (at most 80) at SS func
+   INFO the SDC sets no clock-path slew limit; worst clock slew 74.1 ps against 60 ps
+   PASS starting utilization 52.43% (52 +- 1)
+   PASS SLVT share 1.02% (at most 32%)
+   FIGURE idle_cell_power_mw 3.3866
+   FIGURE workload_cell_power_mw 22.9786
+   PASS idle standard-cell power 14.74% of the workload's (at most 15%)
+   FIGURE rc_within_10pct_share 63.01
+   INFO estimated over extracted: median 1.004, 10th percentile 0.879, 90th percentile 1.170
+   INFO clock-tree nets: 518 nets, median 1.137, 10th percentile 1.047, 90th percentile 1.232, 30.7% within
+   FAIL 63.01% of nets within 10% (at least 90%)
+   FIGURE setup_estimate_error_ps -11.79
+   PASS extracted worst setup slack within 11.79 ps of the estimate (at most 20)
+   FAIL own checks: check-rc-correlation
+
+Each own check's bad case failed as it must. The reset-x run passed on the RTL and on the
+synthesized netlist with three seeds each.
+
+Before and after the stage margins (release-3, then release-4): setup at SS +71.8 to +32.1 ps,
+hold at FF +9.5 to +9.2 ps, placed cells 95,793 to 95,998, cell area 13,627 to 13,655 um2,
+power 89.2 to 89.1 mW; the flow's final figure lay 14.9 and then 11.8 ps below the extracted
+slack. Lower margins did not lower the cell count; why was not examined.

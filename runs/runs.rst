@@ -108,10 +108,39 @@ give.
      - 0
      - -
      - -
+   * - release-3
+     - whole sign-off, FAIL (record)
+     - +71.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 95,793
+     - 13,627
+   * - margins-1
+     - final, flow's report
+     - +20.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - -
+     - -
+   * - release-4
+     - whole sign-off, PASS
+     - +32.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 95,998
+     - 13,655
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires estimated by
 fan-out. Layout slacks are the flow's own until route-2; eco-1's are the sign-off's, extracted.
 Cells are placed instances without taps and fill from place-1 on. util-1 and util-2 were
-trial layouts for the core sized to the scan netlist (``floorplan.rst``). The RC fits and
+trial layouts for the core sized to the scan netlist (``floorplan.rst``), and margins-1 the
+trial of the stage margins at 0 that release-4 then built from a clean checkout
+(``release.rst``). The RC fits and
 checks on the release-2 layout (rc-fit-1, rc-fit-2, rc-check-2) are in ``rc.rst``. The records
 are in this folder, one file for each run or group of runs.
