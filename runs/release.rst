@@ -140,7 +140,7 @@ Release run (release-4)
 
 The stage data of release-3, estimated by the flow's own router, set every stage margin to 0
 (``flow/stage_margins.mk``). A clean checkout of commit 3fd6c12 was built with
-``make gds handoff`` in 3 min 55 s and gave the same layout as the trial margins-1 (the final DEFs are equal
+``make gds handoff`` in 4 min 55 s and gave the same layout as the trial margins-1 (the final DEFs are equal
 but for their date lines): global route +15.8 ps at the routing gate, detailed route to 0
 violations, the flow's final report +20.3 ps setup at SS and +10.1 ps hold at FF. The checkout
 was then brought to commit 48c1d88, which changed only the CI floorplan check, and the whole
