@@ -216,3 +216,18 @@ Before and after the stage margins (release-3, then release-4): setup at SS +71.
 hold at FF +9.5 to +9.2 ps, placed cells 95,793 to 95,998, cell area 13,627 to 13,655 um2,
 power 89.2 to 89.1 mW; the flow's final figure lay 14.9 and then 11.8 ps below the extracted
 slack. Lower margins did not lower the cell count; why was not examined.
+
+The same checkout was then brought to commit d147617, which changed only documents and records,
+and ``make signoff`` ran as one command: the layout was up to date, the hand-off views were
+written again, and the whole sign-off compared its figures with the recorded ones:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SCAN PASS: 16 chains, 15992 flops
+   FAIL own checks: check-rc-correlation
+   step failed: own-checks
+
+Every own check gave the figures above again, and the target failed on the RC correlation
+alone, as it must while that miss stands. It took 78 minutes.
