@@ -87,3 +87,8 @@ min = 100
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: 52% starting utilization of the frozen netlist at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 33833
