@@ -5,6 +5,10 @@ create_clock -name os_clk -period 10000 [get_ports os_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock-path slew, at every pin of both trees. A tree that meets 70 ps at the slow corner keeps
+# the register clock pins within 60 ps at the typical one, as the plan derives.
+set_max_transition -clock_path 70 [all_clocks]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

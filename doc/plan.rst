@@ -323,6 +323,22 @@ Clocks
 * Every crossing goes through ``kse_sync`` (two flops) or through the Gray pointers of the
   event FIFO.
 
+Both modes' constraints limit the slew on every clock-tree pin to 70 ps (set_max_transition
+-clock_path), at every corner. The tree is built to meet it at the slow corner, and the
+sign-off limit of 60 ps at the register clock pins at the typical corner follows from it.
+The value comes from the library's transition tables and the leaf wires:
+
+* Over output slews of 20 to 120 ps, the typical corner's transition is at most 0.76 of the
+  slow corner's, for the tree buffer (BUFx12) and the clock gates (ICGx1 to ICGx4).
+* A pin's slew combines the driver's transition and the wire's own part roughly as a root
+  sum of squares, and only the driver's part scales with the corner. On the release-4 layout
+  the wire part at a register clock pin was at most about 21 ps at both corners
+  (``u_shadow.stage2_candidate[3]``: 31.9 ps at its driver and 37.8 ps at the pin at the
+  slow corner).
+* A pin at 70 ps at the slow corner with a wire part w reads
+  sqrt(0.76^2 (70^2 - w^2) + w^2) at the typical corner, which stays under 60 ps for any w
+  up to 42 ps, twice the largest seen.
+
 Resets
 ------
 
@@ -386,6 +402,13 @@ Signals stay on M1 to M7. The static drop may be at most 2% a rail, 12.6 mV at 0
 taking 4 mW for each of the eight SRAMs accessed every cycle. The SRAMs alone then draw
 32 mW, about 51 mA. The macros' supply pins are horizontal M4 stripes across their whole
 width, which the M5 straps cross and join.
+
+Every macro has its M4 pins along one edge, and an M5 strap within a few tracks of that edge
+leaves the pins no via site. The grid script therefore places the core M5 strap pairs so that
+all eight pin edges lie in gaps between pairs, as far from a strap as the edges allow, while
+keeping 0.2 um between the core straps and the macro grids' own M5 straps over the macros. The
+choice steps by whole M5 tracks, and the flow stops if a strap ends up within two tracks of a
+pin edge. No later stage cuts a strap.
 
 Scan
 ====

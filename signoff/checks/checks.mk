@@ -83,7 +83,7 @@ define expect_failure
 endef
 
 .PHONY: rc-tool own-checks check-clock-tree check-utilization check-utilization-floorplan check-utilization-final check-slvt check-idle-power check-rc-correlation \
-  check-stage-guard rc-fit stage-correlation check-clock-tree-bad check-utilization-bad check-slvt-bad \
+  check-stage-guard rc-fit stage-correlation check-clock-tree-bad check-clock-tree-insertion-bad check-clock-tree-slew-bad check-utilization-bad check-slvt-bad \
   check-idle-power-bad check-rc-correlation-bad check-stage-guard-bad
 
 # Every check runs, and the target fails at the end if any of them failed.
@@ -115,12 +115,21 @@ $(CLOCK_TREE_RUNS): check-clock-tree-%:
 	  CORNER=$(layout_clock_corner) MODE=$(layout_clock_mode) CLOCK=core_clk INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
 	  SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) CLOCK_SLEW_INFO_PS=$(CLOCK_SLEW_INFO_PS))
 
+check-clock-tree-bad: check-clock-tree-insertion-bad check-clock-tree-slew-bad
+
 # Every wire's resistance and capacitance grows eightfold, which the slow corner cannot absorb.
-check-clock-tree-bad:
+check-clock-tree-insertion-bad:
 	@mkdir -p $(LAYOUT_CHECKS_DIR)/bad
 	python3 tests/cases/spef_scaled.py $(SPEF_SS) $(LAYOUT_CHECKS_DIR)/bad/slow_wires.spef 8 8
 	$(call expect_failure,check-clock-tree-SS-func SPEF_SS=$(LAYOUT_CHECKS_DIR)/bad/slow_wires.spef \
 	  CLOCK_TREE_DIR=$(LAYOUT_CHECKS_DIR)/bad/clock_tree,$(LAYOUT_CHECKS_DIR)/bad/clock_tree.log,FAIL core_clk insertion)
+
+# Every wire's resistance triples, which slows the edges on the long tree nets past the limit.
+check-clock-tree-slew-bad:
+	@mkdir -p $(LAYOUT_CHECKS_DIR)/bad
+	python3 tests/cases/spef_scaled.py $(SPEF_SS) $(LAYOUT_CHECKS_DIR)/bad/resistive_wires.spef 3 1
+	$(call expect_failure,check-clock-tree-SS-func SPEF_SS=$(LAYOUT_CHECKS_DIR)/bad/resistive_wires.spef \
+	  CLOCK_TREE_DIR=$(LAYOUT_CHECKS_DIR)/bad/clock_slew,$(LAYOUT_CHECKS_DIR)/bad/clock_slew.log,FAIL clock slew)
 
 # UTILIZATION
 check-utilization: check-utilization-floorplan check-utilization-final
