@@ -83,7 +83,7 @@ define expect_failure
 endef
 
 .PHONY: rc-tool own-checks check-clock-tree check-utilization check-utilization-floorplan check-utilization-final check-slvt check-idle-power check-rc-correlation \
-  check-stage-guard rc-fit stage-correlation check-clock-tree-bad check-clock-tree-insertion-bad check-clock-tree-slew-bad check-utilization-bad check-slvt-bad \
+  check-stage-guard rc-fit rc-split stage-correlation check-clock-tree-bad check-clock-tree-insertion-bad check-clock-tree-slew-bad check-utilization-bad check-slvt-bad \
   check-idle-power-bad check-rc-correlation-bad check-stage-guard-bad
 
 # Every check runs, and the target fails at the end if any of them failed.
@@ -230,14 +230,16 @@ check-idle-power-bad: $(POWER_DIR)/idle.saif $(POWER_DIR)/workload.saif
 # RC CORRELATION
 # rc-fit writes flow/layer_rc.tcl from the kit's set. check-rc-correlation judges the committed set.
 # The routed layout is extracted as sign-off extracts it, in openroad. The estimate is the flow's
-# own: its router, RC_ESTIMATE_TOOL, routes the same placement again and estimates it. A run
-# without that program fails.
+# own: its router, RC_ESTIMATE_TOOL, reads the database that the flow wrote after global route and
+# its repairs, and estimates those routes. A run without that program fails.
 RC_DEF ?= $(FINAL_DEF)
+RC_GLOBAL_ROUTE ?= $(LAYOUT_RUN)/5_1_grt.odb
+RC_GLOBAL_ROUTE_SDC ?= $(LAYOUT_RUN)/5_1_grt.sdc
 RC_DIR ?= $(LAYOUT_CHECKS_DIR)/rc
 RC_FIT_LAYERS := M2 M3 M4 M5 M6 M7
 RC_RUN ?= $(notdir $(RC_DEF))
 RC_ESTIMATE_TOOL ?=
-RC_ESTIMATE_SETTINGS = LIBS="$(LIBS_TT)" DEF=$(RC_DEF) SDC=$(SDC_func) $(ROUTE_LAYER_SETTINGS)
+RC_ESTIMATE_SETTINGS = LIBS="$(LIBS_SS)" ODB=$(RC_GLOBAL_ROUTE) SDC=$(RC_GLOBAL_ROUTE_SDC)
 
 rc-tool:
 	@if [ -z "$(RC_ESTIMATE_TOOL)" ] || ! command -v $(RC_ESTIMATE_TOOL) > /dev/null; then \
@@ -248,15 +250,24 @@ $(RC_DIR)/%/extracted.spef: $(RC_DEF)
 	  DEF=$(RC_DEF) RCX_RULES=$(RCX_RULES) OUT_DIR=$(RC_DIR)/$*)
 
 rc-fit: rc-tool $(RC_DIR)/fit/extracted.spef
-	$(call layout_check,rc_estimate.tcl,$(RC_DIR)/fit/rc_estimate.log,\
+	$(call layout_check,rc_flow_estimate.tcl,$(RC_DIR)/fit/rc_estimate.log,\
 	  $(RC_ESTIMATE_SETTINGS) LAYER_RC=$(KIT_LAYER_RC) OUT_DIR=$(RC_DIR)/fit BASIS_LAYERS="$(RC_FIT_LAYERS)",\
 	  $(RC_ESTIMATE_TOOL))
 	cd $(LAYOUT_CHECKS_SCRIPTS) && python3 rc_fit.py --data $(RC_DIR)/fit --layers $(RC_FIT_LAYERS) \
 	  --base $(KIT_LAYER_RC) --run "$(RC_RUN)" --min-length $(RC_MIN_LENGTH_UM) --tolerance $(RC_TOLERANCE) \
 	  --clock-layer $(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER = //p' flow/config.mk) --output $(LAYER_RC)
 
-$(RC_DIR)/check/estimated.spef: $(RC_DIR)/check/extracted.spef $(LAYER_RC) | rc-tool
-	$(call layout_check,rc_estimate.tcl,$(RC_DIR)/check/rc_estimate.log,\
+# rc-split lays each miss of the committed set to the estimated lengths or to the capacitance per
+# micron, on the data of rc-fit.
+rc-split: rc-tool $(RC_DIR)/fit/extracted.spef
+	$(call layout_check,rc_flow_estimate.tcl,$(RC_DIR)/fit/rc_estimate.log,\
+	  $(RC_ESTIMATE_SETTINGS) LAYER_RC=$(LAYER_RC) OUT_DIR=$(RC_DIR)/fit BASIS_LAYERS="$(RC_FIT_LAYERS)",\
+	  $(RC_ESTIMATE_TOOL))
+	cd $(LAYOUT_CHECKS_SCRIPTS) && python3 rc_split.py --data $(RC_DIR)/fit --layers $(RC_FIT_LAYERS) \
+	  --layer-rc $(LAYER_RC) --min-length $(RC_MIN_LENGTH_UM) --tolerance $(RC_TOLERANCE)
+
+$(RC_DIR)/check/estimated.spef: $(RC_DIR)/check/extracted.spef $(LAYER_RC) $(RC_GLOBAL_ROUTE) | rc-tool
+	$(call layout_check,rc_flow_estimate.tcl,$(RC_DIR)/check/rc_estimate.log,\
 	  $(RC_ESTIMATE_SETTINGS) LAYER_RC=$(LAYER_RC) OUT_DIR=$(RC_DIR)/check,$(RC_ESTIMATE_TOOL))
 
 RC_DATA ?= $(RC_DIR)/check
@@ -269,7 +280,8 @@ check-rc-correlation: $(RC_DATA)/estimated.spef
 # estimate that an RC set at half the fitted capacitance gives.
 check-rc-correlation-bad: $(RC_DIR)/check/estimated.spef
 	@mkdir -p $(LAYOUT_CHECKS_DIR)/bad/rc
-	ln -sf $(RC_DIR)/check/extracted.spef $(RC_DIR)/check/routed_lengths.txt $(LAYOUT_CHECKS_DIR)/bad/rc/
+	ln -sf $(addprefix $(RC_DIR)/check/,extracted.spef routed_lengths.txt routed_pins.txt global_pins.txt) \
+	  $(LAYOUT_CHECKS_DIR)/bad/rc/
 	python3 tests/cases/spef_scaled.py $(RC_DIR)/check/estimated.spef $(LAYOUT_CHECKS_DIR)/bad/rc/estimated.spef 1 0.5
 	$(call expect_failure,check-rc-correlation RC_DATA=$(LAYOUT_CHECKS_DIR)/bad/rc,\
 	  $(LAYOUT_CHECKS_DIR)/bad/rc_correlation.log,FAIL .* of nets within)

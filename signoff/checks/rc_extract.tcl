@@ -20,4 +20,21 @@ define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $rules
 write_spef $out/extracted.spef
 report_wire_length -net * -detailed_route -verbose -file $out/routed_lengths.txt
+
+# PINS OF EACH NET
+set pins_file [open $out/routed_pins.txt w]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  puts $pins_file "[$net getName] [join [lsort $pins] { }]"
+}
+close $pins_file
 puts "PASS $routed routed nets extracted into $out"

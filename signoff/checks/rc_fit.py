@@ -3,10 +3,10 @@ import re
 
 import numpy
 
-from rc_data import DataError, fail, long_nets, read_layer_lengths, read_lengths, read_spef_caps
+from rc_data import DataError, fail, long_nets, read_layer_lengths, read_lengths, read_spef_caps, read_spef_parts
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--data", required=True, help="folder written by rc_extract.tcl and by rc_estimate.tcl with BASIS_LAYERS")
+parser.add_argument("--data", required=True, help="folder written by rc_extract.tcl and by rc_flow_estimate.tcl with BASIS_LAYERS")
 parser.add_argument("--layers", required=True, nargs="+", help="routing layers to fit")
 parser.add_argument("--base", required=True, help="RC set that gives resistances, vias and other layers")
 parser.add_argument("--run", required=True, help="run named in the output's first line")
@@ -34,6 +34,7 @@ for layer in arguments.layers:
 # NET DATA
 try:
     extracted = read_spef_caps(f"{arguments.data}/extracted.spef")
+    extracted_parts = read_spef_parts(f"{arguments.data}/extracted.spef")
     lengths = read_lengths(f"{arguments.data}/routed_lengths.txt")
     basis = {layer: read_spef_caps(f"{arguments.data}/basis_{layer}.spef") for layer in arguments.layers}
     routed_by_layer = read_layer_lengths(f"{arguments.data}/routed_lengths.txt", arguments.layers)
@@ -105,6 +106,21 @@ for index, layer in enumerate(arguments.layers):
 print(f"INFO {len(nets)} nets longer than {arguments.min_length:g} um, within "
       f"{100 * arguments.tolerance:g}%: {start_share:.2f}% with {arguments.base}, {best_share:.2f}% fitted")
 
+# RESISTANCE
+# Each net's summed wire resistance in the extraction is linear in its routed length on each layer.
+# The extraction carries no cut resistance, so the vias keep the kit's values, which are those that
+# sign-off gives the cut layers. The set is in the kit's Liberty units, kohm and fF.
+resistances = numpy.array([extracted_parts[name][1] for name in nets]) * 1e-3
+resistive = resistances > 0.0
+fitted_resistance = positive_fit(routed_rows[resistive] / resistances[resistive, None], numpy.ones(resistive.sum()))
+for index, layer in enumerate(arguments.layers):
+    if fitted_resistance[index] > 0.0:
+        print(f"INFO {layer}: {layer_rc[layer][0]:.5f} -> {fitted_resistance[index]:.5f} kohm/um")
+        layer_rc[layer][0] = fitted_resistance[index]
+resistance_error = routed_rows[resistive] @ fitted_resistance / resistances[resistive] - 1.0
+print(f"INFO routed wire resistance with the fitted values over the extraction's: 10th percentile "
+      f"{1 + numpy.quantile(resistance_error, 0.1):.3f}, 90th percentile {1 + numpy.quantile(resistance_error, 0.9):.3f}")
+
 # SIGNAL WIRE ESTIMATE
 # Placement has no layers, so its wire takes the average of the fitted layers over their use.
 usage = lengths_by_layer.sum(axis=0)
@@ -112,7 +128,7 @@ signal_resistance = sum(u * layer_rc[layer][0] for u, layer in zip(usage, argume
 signal_capacitance = sum(u * layer_rc[layer][1] for u, layer in zip(usage, arguments.layers)) / usage.sum()
 
 with open(arguments.output, "w") as output:
-    output.write(f"# Capacitance fitted by signoff/checks/rc_fit.py on run {arguments.run}, resistance from the kit\n")
+    output.write(f"# Fitted by signoff/checks/rc_fit.py on run {arguments.run}, capacitance on the flow's global route\n")
     for layer, (resistance, capacitance) in layer_rc.items():
         output.write(f"set_layer_rc -layer {layer} -resistance {resistance:.5E} -capacitance {capacitance:.5E}\n")
     for via, resistance in via_rc.items():
