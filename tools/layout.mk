@@ -164,18 +164,23 @@ gds: $(FINAL_GDS)
 HANDOFF_DIR := $(abspath $(BUILD)/kse/handoff)
 HANDOFF_RESULTS := $(LAYOUT_DIR)/results/asap7/kse/handoff
 HANDOFF_SDC := $(HANDOFF_RESULTS)/kse_views.sdc
+HANDOFF_SHIFT_SDC := $(HANDOFF_RESULTS)/kse_shift_views.sdc
 HANDOFF_CORNERS := slow fast typical
+SHIFT_SDC ?= $(abspath constraints/kse_shift.sdc)
 
 handoff: $(FINAL_GDS) flow/handoff.tcl
 	mkdir -p $(HANDOFF_RESULTS) $(HANDOFF_DIR)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_SDC)
+	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(HANDOFF_SHIFT_SDC)
 	@for corner in $(HANDOFF_CORNERS); do \
 		$(LAYOUT_FLOW) FLOW_VARIANT=handoff CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff.tcl) \
 			TYPICAL_LIB_FILES="$(KIT_LIBS_TT) $(KIT_MACRO_LIBS)" \
 			RUN_LOG_NAME_STEM=handoff_$$corner ODB_FILE=$(FINAL_DIR)/kse.odb SDC_FILE=$(HANDOFF_SDC) \
 			|| exit 1; \
 	done
-	cp $(HANDOFF_RESULTS)/kse.lef $(HANDOFF_RESULTS)/kse.sdc $(HANDOFF_DIR)/
+	$(LAYOUT_FLOW) FLOW_VARIANT=handoff CORNERS=slow run RUN_SCRIPT=$(abspath flow/handoff.tcl) MODE=shift \
+		RUN_LOG_NAME_STEM=handoff_shift ODB_FILE=$(FINAL_DIR)/kse.odb SDC_FILE=$(HANDOFF_SHIFT_SDC)
+	cp $(HANDOFF_RESULTS)/kse.lef $(HANDOFF_RESULTS)/kse_func.sdc $(HANDOFF_RESULTS)/kse_shift.sdc $(HANDOFF_DIR)/
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RESULTS)/kse_$(corner).lib $(HANDOFF_RESULTS)/kse_$(corner).spef) \
 		$(HANDOFF_DIR)/
 	cp $(FINAL_DIR)/kse.gds $(FINAL_DIR)/kse.v $(HANDOFF_DIR)/
