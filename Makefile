@@ -21,6 +21,7 @@ include tools/layout.mk
 include tools/checks_sim.mk
 include tools/ci.mk
 include signoff/checks/checks.mk
+include signoff/checks/handoff.mk
 
 # SIGN-OFF
 # signoff-ci runs the function checks that need only the sources. early judges the placed
