@@ -383,6 +383,11 @@ gated by its registered write enable.
 
 Every gate's test enable is ``scan_en``.
 
+The frozen RTL differs from this on the ``os_clk`` side. One gate, enabled by the registered
+accept, clocks all eight FIFO entries, and the event input register is loaded through an
+enable with no gate of its own. The ``os_clk`` side took 7% of the idle standard-cell power on
+release-4 (run idle-power-1).
+
 Power
 =====
 
@@ -391,6 +396,11 @@ standard-cell power there is 15% of the workload's. At idle the tables are not r
 banks are not accessed, and every large group is gated. What still toggles is the clock
 tree up to the gates and the ungated flops (synchronizers, enable registers, stage valid
 bits, ready, credit and status registers), about 150 of about 15,000 flops.
+
+The final layout has far more ungated flops than that estimate: 1,306 on ``core_clk`` and 92
+on ``os_clk`` on release-4, which take about half of the idle standard-cell power, against a
+third for the tree up to the gates. The margin to 15% there was 0.060 mW
+(run idle-power-1).
 
 The grid has these layers:
 

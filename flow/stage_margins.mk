@@ -1,24 +1,25 @@
 # STAGE SETUP MARGINS
 # Each stage repairs setup until its own estimate shows this much slack, so that the extracted
 # layout keeps what the stage saw. A margin is how far that stage's estimate of the routed layout
-# read above the extracted worst slack, rounded up to 5 ps, and never below zero.
+# read above the extracted worst slack, rounded up to a multiple of 5 ps, and never below zero.
 #
-# Worst setup slack at SS in func mode on the final layout of release-3 (commit 9d345c7), from
-# make stage-correlation, each stage's estimate made by the flow's router with the committed RC
-# set, the extraction with the platform's rules (ps):
-#   placement estimate, ideal clocks         67.8
-#   placement estimate, propagated clocks    63.9
-#   global-route estimate                    32.7
-#   extracted with OpenRCX                   71.8
+# Worst setup slack at SS in func mode on the final layout of closure-2 (the flow of commit
+# 07ff421, with the RC set fitted on release-4), from make stage-correlation, each stage's
+# estimate made by the flow's router with that set, the extraction with the platform's rules in
+# openroad (ps):
+#   placement estimate, ideal clocks         36.9
+#   placement estimate, propagated clocks    -1.0
+#   global-route estimate                    -1.1
+#   extracted with OpenRCX                   31.0
 #
-# Placement: 67.8 - 71.8 = -4.0, an estimate below the extraction, so 0 ps.
-# Clock tree: 63.9 - 71.8 = -7.9, so 0 ps.
-# Global route: 32.7 - 71.8 = -39.1, so 0 ps.
+# Placement: 36.9 - 31.0 = 5.9, rounded up to 10 ps.
+# Clock tree: -1.0 - 31.0 = -32.0, an estimate below the extraction, so 0 ps.
+# Global route: -1.1 - 31.0 = -32.1, so 0 ps.
 #
-# The margins before (60, 35 and 0 ps) came from openroad's estimates of a detailed-routed copy of
-# the first run, which the flow's router does not make.
+# On release-3 the same data gave 0, 0 and 0 ps (placement 67.8 against 71.8 ps extracted), and
+# on release-4 5, 0 and 0 ps (34.0 against 32.1 ps).
 
-PLACE_SETUP_SLACK_MARGIN := 0
+PLACE_SETUP_SLACK_MARGIN := 10
 CTS_SETUP_SLACK_MARGIN := 0
 GLOBAL_ROUTE_SETUP_SLACK_MARGIN := 0
 
