@@ -135,12 +135,34 @@ give.
      - 0
      - 95,998
      - 13,655
+   * - closure-1
+     - partial sign-off, PASS but goals
+     - +36.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - -
+     - -
+   * - closure-2
+     - final, extracted in openroad
+     - +31.0
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - -
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires estimated by
 fan-out. Layout slacks are the flow's own until route-2; eco-1's are the sign-off's, extracted.
 Cells are placed instances without taps and fill from place-1 on. util-1 and util-2 were
 trial layouts for the core sized to the scan netlist (``floorplan.rst``), and margins-1 the
 trial of the stage margins at 0 that release-4 then built from a clean checkout
-(``release.rst``). The RC fits and
+(``release.rst``). closure-1 took the new grid and the clock-path slew limit (``grid.rst``,
+``clock_slew.rst``), closure-2 the RC set of rc-fit-3 (``rc.rst``), and its stage data set the
+margins that the release run builds with (``stage_guard.rst``, which also holds guard-1 to
+guard-6 on release-4). idle-power-1 (``idle_power.rst``) and handoff-1 (``handoff.rst``) read
+release-4's layout and views again. The RC fits and
 checks on the release-2 layout (rc-fit-1, rc-fit-2, rc-check-2) are in ``rc.rst``. The records
 are in this folder, one file for each run or group of runs.
