@@ -641,10 +641,17 @@ cycle by cycle with only the stalls and bypasses that this plan states. Both che
 ownership of slots, data, order and deadlock. Each counterexample becomes a directed test
 in one of the runs above.
 
+The bench reaches the design through its ports alone. Our own runs of it (``make sim``)
+also bind a watch into every clock gate cell and shadow bank. In ``idle`` the watch holds every
+gated clock and every bank quiet for 3,000 cycles, as the section Power states, and in
+``sweep_races`` it requires a walk to read each bank row exactly once. Mutants that change only
+a gate's activity are caught there, and a mutant of the event crossing that no port can see is
+proved equal to the frozen RTL instead.
+
 Our own scripts cover the scan shift through every chain, a four-state reset simulation
 in which no control output is unknown after reset (every enable starts unknown), the clock
-slew, insertion and skew, utilization, SLVT share, idle power ratio, RC correlation and the
-stage guard bands.
+slew, insertion and skew, utilization, SLVT share, idle power ratio, RC correlation, the
+stage guard bands and the loading of every hand-off view.
 
 Trial synthesis
 ===============

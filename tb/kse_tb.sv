@@ -98,6 +98,20 @@ module kse_tb;
   int error_count = 0;
   bit finishing = 0;
 
+  // GATE AND BANK WATCH
+  // Counted by the watches of tb/kse_watch.sv, which the project's own runs bind into the clock
+  // gate cells and the shadow banks. The sign-off's bench may not reach inside the design, so
+  // there the watches are absent and their checks are skipped with a note; +watch makes their
+  // absence a failure.
+  bit watch_required;
+  bit watch_quiet = 0;  // every gated group holds and no bank is accessed
+  int unsigned gates_watched = 0;
+  int unsigned banks_watched = 0;
+  int unsigned gated_edges = 0;
+  string first_gate = "";
+  int unsigned bank_accesses = 0;
+  int unsigned bank_reads = 0;
+
   always @(posedge core_clk)
     edge_count++;
 
@@ -1239,8 +1253,17 @@ module kse_tb;
     latency_check = 1;
     cycles(40);
     quiet_run = 1;
+    watch_quiet = 1;
     cycles(3000);
+    watch_quiet = 0;
     quiet_run = 0;
+    if (watch_ready("idle")) begin
+      if (gated_edges != 0)
+        fail($sformatf("%0d gated clock edges in the idle run, the first at %s", gated_edges,
+                       first_gate));
+      if (bank_accesses != 0)
+        fail($sformatf("%0d shadow bank accesses in the idle run", bank_accesses));
+    end
 
     // R10 first order after idle
     order = order_message(random_key());
@@ -1547,6 +1570,42 @@ module kse_tb;
     end
   endtask
 
+  function automatic bit watch_ready(string run);
+    if (gates_watched > 0 && banks_watched == 4)
+      return 1;
+    if (watch_required)
+      fail($sformatf("%s: %0d clock gates and %0d shadow banks watched, the watch is not bound", run,
+                     gates_watched, banks_watched));
+    else
+      $display("NOTE %s: no gate and bank watch bound, its checks are skipped", run);
+    return 0;
+  endfunction
+
+  task automatic exact_bursts();
+    Message first[$];
+    Message second[$];
+    longint first_edge;
+    for (int i = 0; i < 8; i++) begin
+      first.push_back(install_message(i, BLOCK_NEW, scope_of(100 + i, -1)));
+      send(first[i]);
+    end
+    wait_accepted(first[7]);
+    first_edge = first[0].accept_cycle;
+    while (edge_count < first_edge + 126)
+      cycles(1);
+    for (int i = 0; i < 8; i++) begin
+      second.push_back(install_message(8 + i, BLOCK_NEW, scope_of(108 + i, -1)));
+      send(second[i]);
+    end
+    wait_accepted(second[7]);
+    for (int i = 0; i < 8; i++)
+      if (second[i].accept_cycle != first[i].accept_cycle + 128)
+        fail($sformatf("INSTALL %0d of the second burst was accepted %0d cycles after its register's first INSTALL",
+                       i, second[i].accept_cycle - first[i].accept_cycle));
+    for (int i = 0; i < 16; i++)
+      send(release_message(i));
+  endtask
+
   // Eight INSTALLs take every compile register, and RELEASEs of two of them free their registers at once. Two
   // more INSTALLs then find a register each, so nothing waits at L0 and ingress_ready stays high.
   task automatic released_pairs();
@@ -1612,6 +1671,12 @@ module kse_tb;
       while (edge_count < burst_start + 128)
         cycles(1);
     end
+    wait_book_settled();
+    cycles(140);
+
+    // S6 eight INSTALLs back to back and eight more from exactly 128 cycles after the first, with no RELEASE
+    // between, so that every register frees at its last row write in the cycle that the next INSTALL needs it
+    exact_bursts();
     wait_book_settled();
     cycles(140);
 
@@ -1703,6 +1768,9 @@ module kse_tb;
     Action trader_sweep;
     Action same[3];
     Action empty_sweep;
+    Action held_sweep;
+    Action second_sweep;
+    int unsigned reads_before;
     int row;
     Message late[$];
     Action late_sweep;
@@ -1785,6 +1853,24 @@ module kse_tb;
     wait_sweep_done(empty_sweep, 600);
     check_sweep_bound(empty_sweep, SWEEP_QUIET_CYCLES, "empty scope");
     shadow_audit();
+
+    // A walk reads every row of every bank once, also in the second context. An order held in the window keeps
+    // the first cancel-all from ending, so the second one takes the other context.
+    wait_book_settled();
+    answers_paused = 1;
+    send(order_message(key_of(103, 3, 3, 0)));
+    cycles(20);
+    install(44, CANCEL_ALL, scope_of(101, 201), held_sweep);
+    cycles(300);
+    reads_before = bank_reads;
+    install(45, CANCEL_ALL, scope_of(102, 202), second_sweep);
+    cycles(300);
+    if (watch_ready("sweep_races") && bank_reads - reads_before != 1024)
+      fail($sformatf("the walk of the second context read %0d bank rows, expected 1024",
+                     bank_reads - reads_before));
+    answers_paused = 0;
+    wait_sweep_done(held_sweep);
+    wait_sweep_done(second_sweep);
     drain();
   endtask
 
@@ -2164,6 +2250,46 @@ module kse_tb;
       fail($sformatf("due limit: %0d credits left after the expected words", credits_outstanding));
   endtask
 
+  // A marked entry still in the window holds its room in the due store. Each round pushes 33 orders, so the entry
+  // held back sits one window position further on in every round.
+  task automatic due_held_entry();
+    Message first[$];
+    Message second[$];
+    Action early;
+    Action late;
+    answers_paused = 1;
+    place_orders(key_of(70, 1, 1, 0), 19, first);
+    cycles(20);
+    install(38, CANCEL_ALL, scope_of(70, -1), early);
+    cycles(20);
+    answer_budget = 18;
+    answers_paused = 0;
+    wait_answered(first[17]);
+    cycles(20);
+    place_orders(key_of(71, 2, 2, 1), 14, second);
+    install(39, CANCEL_ALL, scope_of(71, -1), late);
+    cycles(40);
+    answer_budget = -1;
+    wait_book_settled();
+    cycles(20);
+    credit_mode = CREDIT_COUNTED;
+    credits_to_grant = 35;
+    wait_sweep_done(early, 1000);
+    wait_sweep_done(late, 1000);
+    foreach (first[i])
+      if (first[i].cancels != 1)
+        fail($sformatf("held entry: order %h of the first cancel-all got %0d CANCELs", first[i].handle,
+                       first[i].cancels));
+    foreach (second[i])
+      if (second[i].cancels != 1)
+        fail($sformatf("held entry: order %h of the second cancel-all got %0d CANCELs", second[i].handle,
+                       second[i].cancels));
+    cycles(20);
+    credit_mode = CREDIT_NONE;
+    if (credits_outstanding != 0)
+      fail($sformatf("held entry: %0d credits left after the expected words", credits_outstanding));
+  endtask
+
   task automatic run_credits();
     Message placed[$];
     Action sweeps[2];
@@ -2175,7 +2301,7 @@ module kse_tb;
     int granted_before;
     longint accepted_before;
     longint given_edge;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 32000;
     credit_mode = CREDIT_NONE;
     start_block();
     rest_percent = 100;
@@ -2269,6 +2395,14 @@ module kse_tb;
                      CREDIT_LIMIT));
     credit_mode = CREDIT_FULL;
     wait_sweep_done(sweep);
+    wait_book_settled();
+
+    // S1 a marked entry of an earlier start, still in the window, at every window position. The order-state
+    // reset leaves the block with no credit.
+    credit_mode = CREDIT_NONE;
+    reset_block(0, 1);
+    for (int round = 0; round < 32; round++)
+      due_held_entry();
     drain();
   endtask
 
@@ -2347,6 +2481,7 @@ module kse_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     trace = $test$plusargs("trace");
+    watch_required = $test$plusargs("watch");
     rng = new(seed);
     field_rng = new(seed + 1000);
     model = new();
@@ -2378,3 +2513,4 @@ module kse_tb;
   end
 
 endmodule
+

@@ -1,0 +1,143 @@
+module event_cdc_settled (
+  input logic        os_clk,
+  input logic        os_side_reset,
+  input logic        core_clk,
+  input logic        protocol_reset,
+  input logic        scan_en,
+  input logic [63:0] event_data,
+  input logic        event_valid,
+  input logic        read_enable
+);
+
+  // OUTPUTS
+  logic        frozen_event_ready;
+  logic        frozen_read_valid;
+  logic [63:0] frozen_read_data;
+  logic        frozen_restart_busy;
+  logic        mutant_event_ready;
+  logic        mutant_read_valid;
+  logic [63:0] mutant_read_data;
+  logic        mutant_restart_busy;
+
+  // STATE
+  // Every register and the gate's latch of each copy, read through the ports that the proof
+  // script adds. read_seen_settled and read_flushing are kept apart for the invariant.
+  logic [619:0] frozen_state;
+  logic [619:0] mutant_state;
+  logic         frozen_settled;
+  logic         mutant_settled;
+  logic         frozen_flushing;
+  logic         mutant_flushing;
+
+  kse_event_cdc frozen (
+    .os_clk                              (os_clk),
+    .os_side_reset                       (os_side_reset),
+    .core_clk                            (core_clk),
+    .protocol_reset                      (protocol_reset),
+    .scan_en                             (scan_en),
+    .event_data                          (event_data),
+    .event_valid                         (event_valid),
+    .event_ready                         (frozen_event_ready),
+    .read_valid                          (frozen_read_valid),
+    .read_data                           (frozen_read_data),
+    .read_enable                         (read_enable),
+    .restart_busy                        (frozen_restart_busy),
+    .write_in_reset                      (frozen_state[0]),
+    .write_flushing                      (frozen_state[1]),
+    .write_seen_read_reset               (frozen_state[2]),
+    .write_binary                        (frozen_state[6:3]),
+    .write_gray                          (frozen_state[10:7]),
+    .input_valid                         (frozen_state[11]),
+    .input_data                          (frozen_state[75:12]),
+    .memory_enable                       (frozen_state[76]),
+    .\memory[0]                          (frozen_state[140:77]),
+    .\memory[1]                          (frozen_state[204:141]),
+    .\memory[2]                          (frozen_state[268:205]),
+    .\memory[3]                          (frozen_state[332:269]),
+    .\memory[4]                          (frozen_state[396:333]),
+    .\memory[5]                          (frozen_state[460:397]),
+    .\memory[6]                          (frozen_state[524:461]),
+    .\memory[7]                          (frozen_state[588:525]),
+    .\u_read_reset_sync.first_stage      (frozen_state[589]),
+    .read_reset_at_write                 (frozen_state[590]),
+    .\u_read_pointer_sync.first_stage    (frozen_state[594:591]),
+    .read_gray_at_write                  (frozen_state[598:595]),
+    .\u_memory_gate.u_cell.enable_latch  (frozen_state[599]),
+    .read_in_reset                       (frozen_state[600]),
+    .read_seen_write_reset               (frozen_state[601]),
+    .read_binary                         (frozen_state[605:602]),
+    .read_gray                           (frozen_state[609:606]),
+    .\u_write_reset_sync.first_stage     (frozen_state[610]),
+    .write_reset_at_read                 (frozen_state[611]),
+    .\u_write_pointer_sync.first_stage   (frozen_state[615:612]),
+    .write_gray_at_read                  (frozen_state[619:616]),
+    .read_flushing                       (frozen_flushing),
+    .read_seen_settled                   (frozen_settled)
+  );
+
+  kse_event_cdc_mutant mutant (
+    .os_clk                              (os_clk),
+    .os_side_reset                       (os_side_reset),
+    .core_clk                            (core_clk),
+    .protocol_reset                      (protocol_reset),
+    .scan_en                             (scan_en),
+    .event_data                          (event_data),
+    .event_valid                         (event_valid),
+    .event_ready                         (mutant_event_ready),
+    .read_valid                          (mutant_read_valid),
+    .read_data                           (mutant_read_data),
+    .read_enable                         (read_enable),
+    .restart_busy                        (mutant_restart_busy),
+    .write_in_reset                      (mutant_state[0]),
+    .write_flushing                      (mutant_state[1]),
+    .write_seen_read_reset               (mutant_state[2]),
+    .write_binary                        (mutant_state[6:3]),
+    .write_gray                          (mutant_state[10:7]),
+    .input_valid                         (mutant_state[11]),
+    .input_data                          (mutant_state[75:12]),
+    .memory_enable                       (mutant_state[76]),
+    .\memory[0]                          (mutant_state[140:77]),
+    .\memory[1]                          (mutant_state[204:141]),
+    .\memory[2]                          (mutant_state[268:205]),
+    .\memory[3]                          (mutant_state[332:269]),
+    .\memory[4]                          (mutant_state[396:333]),
+    .\memory[5]                          (mutant_state[460:397]),
+    .\memory[6]                          (mutant_state[524:461]),
+    .\memory[7]                          (mutant_state[588:525]),
+    .\u_read_reset_sync.first_stage      (mutant_state[589]),
+    .read_reset_at_write                 (mutant_state[590]),
+    .\u_read_pointer_sync.first_stage    (mutant_state[594:591]),
+    .read_gray_at_write                  (mutant_state[598:595]),
+    .\u_memory_gate.u_cell.enable_latch  (mutant_state[599]),
+    .read_in_reset                       (mutant_state[600]),
+    .read_seen_write_reset               (mutant_state[601]),
+    .read_binary                         (mutant_state[605:602]),
+    .read_gray                           (mutant_state[609:606]),
+    .\u_write_reset_sync.first_stage     (mutant_state[610]),
+    .write_reset_at_read                 (mutant_state[611]),
+    .\u_write_pointer_sync.first_stage   (mutant_state[615:612]),
+    .write_gray_at_read                  (mutant_state[619:616]),
+    .read_flushing                       (mutant_flushing),
+    .read_seen_settled                   (mutant_settled)
+  );
+
+  // PROPERTIES
+  // Both copies start from the same state, whatever it is. The copies may then differ only in
+  // read_seen_settled, and only while the read side is out of its flush, where nothing reads it.
+  always @* begin
+    if ($initstate) begin
+      assume (frozen_event_ready == mutant_event_ready);
+      assume (frozen_state == mutant_state);
+      assume (frozen_flushing == mutant_flushing);
+      assume (frozen_settled == mutant_settled);
+    end
+    assert (frozen_event_ready == mutant_event_ready);
+    assert (frozen_read_valid == mutant_read_valid);
+    assert (frozen_read_data == mutant_read_data);
+    assert (frozen_restart_busy == mutant_restart_busy);
+    assert (frozen_state == mutant_state);
+    assert (frozen_flushing == mutant_flushing);
+    assert (!frozen_flushing || frozen_settled == mutant_settled);
+  end
+
+endmodule
