@@ -10,6 +10,7 @@ SIGNOFF_CORES := 4
 help:
 	@echo "stages:    kit synth floorplan place cts global-route route final eco gds handoff"
 	@echo "checks:    sim model equiv equiv-placed check-placed check-floorplan scan-shift reset-x own-checks"
+	@echo "           check-handoff-views formal watch-mutants"
 	@echo "sign-off:  test (the CI run), early, signoff (every level from a clean checkout)"
 
 # STAGE INCLUDES
@@ -22,6 +23,7 @@ include tools/checks_sim.mk
 include tools/ci.mk
 include signoff/checks/checks.mk
 include signoff/checks/handoff.mk
+include tests/formal.mk
 
 # SIGN-OFF
 # signoff-ci runs the function checks that need only the sources. early judges the placed
@@ -34,11 +36,13 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
 # signoff rebuilds the block from synthesis to GDS, the ECO included, writes the hand-off views,
-# and runs the whole sign-off and our own scripts. Every step runs, and the target fails if any
-# of them failed.
+# and runs the whole sign-off, our own scripts, the loading of every hand-off view, the proof of
+# the surviving event-crossing mutant and the watched runs on the gate mutants. Every step runs,
+# and the target fails if any of them failed.
 # The own layout checks read the parasitics that the sign-off run extracted at each corner, and
 # the stage guard its worst setup slack.
-SIGNOFF_STEPS := signoff-run scan-shift reset-x own-checks
+SIGNOFF_STEPS := signoff-run scan-shift reset-x own-checks check-handoff-views check-handoff-views-bad \
+  formal formal-bad watch-mutants
 SIGNOFF_OUT := $(abspath $(BUILD)/signoff/kse)
 SIGNOFF_CHECK_INPUTS := SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
   SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
