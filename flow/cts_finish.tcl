@@ -2,7 +2,9 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK PINS ONTO THE REGISTER TREE
 # Each SRAM clock pin gets a copy of the cell that drives the nearest register of its old clock net,
-# fed from the same net and placed at the pin, so the SRAM is clocked at the registers' level.
+# fed from the same net, so the SRAM is clocked at the registers' level. The copy stands beside
+# that cell, where the tree built its input wire. Placed at the SRAM pin instead, its input wire
+# ran across the bank and read 70.2 ps of slew at the slow corner, over the 70 ps limit.
 set copies 0
 foreach entry $::sram_clock_pins {
   lassign $entry iterm sinks
@@ -51,7 +53,7 @@ foreach entry $::sram_clock_pins {
     }
   }
   $iterm connect $copy_net
-  $copy setLocation $pin_x $pin_y
+  $copy setLocation {*}[$leaf_driver getLocation]
   $copy setPlacementStatus PLACED
   incr copies
 }
