@@ -86,13 +86,16 @@ endef
   check-stage-guard rc-fit rc-split stage-correlation check-clock-tree-bad check-clock-tree-insertion-bad check-clock-tree-slew-bad check-utilization-bad check-slvt-bad \
   check-idle-power-bad check-rc-correlation-bad check-stage-guard-bad
 
-# Every check runs, and the target fails at the end if any of them failed.
+# Every check runs, and the target fails at the end if any of them failed. The runs inside one
+# check (corners and modes, the two activity runs) go three at a time, and all of them run even
+# when one fails.
 LAYOUT_CHECKS := check-clock-tree check-utilization check-slvt check-idle-power check-rc-correlation check-stage-guard
+LAYOUT_CHECK_JOBS := 3
 own-checks:
 	@failed=""; \
 	for check in $(LAYOUT_CHECKS) $(addsuffix -bad,$(LAYOUT_CHECKS)); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory -f $(LAYOUT_CHECKS_MAKEFILE) $$check || failed="$$failed $$check"; \
+	  $(MAKE) -k -j $(LAYOUT_CHECK_JOBS) --no-print-directory -f $(LAYOUT_CHECKS_MAKEFILE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; \
 	echo "PASS own checks"

@@ -25,14 +25,12 @@ handoff_mode = $(word 2,$(subst -, ,$*))
 
 .PHONY: check-handoff-views check-handoff-views-bad $(HANDOFF_RUNS)
 
-# Every corner and mode runs, and the target fails at the end if any of them failed.
+# Every corner and mode runs, three at a time, and the target fails at the end if any of them
+# failed.
 check-handoff-views:
-	@failed=""; \
-	for run in $(HANDOFF_RUNS); do \
-	  $(MAKE) --no-print-directory -f $(LAYOUT_CHECKS_MAKEFILE) -f $(HANDOFF_CHECKS_MAKEFILE) $$run || failed="$$failed $$run"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "FAIL hand-off views:$$failed"; exit 1; fi; \
-	echo "PASS hand-off views at every corner and mode"
+	@$(MAKE) -k -j $(LAYOUT_CHECK_JOBS) --no-print-directory -f $(LAYOUT_CHECKS_MAKEFILE) -f $(HANDOFF_CHECKS_MAKEFILE) \
+	  $(HANDOFF_RUNS) || { echo "FAIL hand-off views: a corner or mode failed"; exit 1; }
+	@echo "PASS hand-off views at every corner and mode"
 
 $(HANDOFF_RUNS): check-handoff-views-%:
 	$(call layout_check,handoff_views.tcl,$(HANDOFF_CHECK_DIR)/$*.log,\
