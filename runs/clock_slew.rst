@@ -73,3 +73,57 @@ The register pins read 42.2 ps at the typical corner, within the sign-off's 60 p
 tree pin is now the input of the cell that drives an SRAM clock pin, which the tree hook places
 at the pin and feeds from the nearest register's leaf net. The fast corner and the shift mode
 were not run on closure-1; ``make signoff`` runs all six.
+
+SRAM clock copies beside their leaf cell (closure-3)
+----------------------------------------------------
+
+The release-5 layout (the flow of closure-2) missed the limit by 0.2 ps at the slow corner, at
+one of the cells that the tree hook adds for each SRAM clock pin:
+
+.. code-block:: text
+
+   INFO worst clock slew 70.2 ps at u_shadow.u_ram.u_shadow_bank1_clk_clock_buffer/A, 17068 tree pins
+   FAIL clock slew 70.2 ps (at most 70) at SS func
+
+The hook copies the leaf cell that drives the register nearest to the SRAM pin, feeds the copy
+from that cell's input net and, until then, placed it at the SRAM pin. The copy's input wire
+therefore ran from the leaf level across the bank, a wire that the tree builder never sized.
+The copy now stands beside the cell it copies, where the tree built the input wire, and drives
+the SRAM pin over its own output wire (``flow/cts_finish.tcl``). closure-3 is that flow, built
+with ``make gds``; our clock-tree check ran at SS in the functional mode on an OpenRCX
+extraction of it (``rc_extract.tcl``, the sign-off's rules):
+
+.. code-block:: text
+
+   INFO worst clock slew 57.5 ps at clkbuf_1_0__f_os_clk/A, 17068 tree pins
+   INFO macros: 12 clock pins, earliest 293.7 ps at u_lookup.u_group_table.u_macro/rclk, latest 300.0 ps at u_shadow.u_ram.u_shadow_bank1/clk
+   PASS clock slew 57.5 ps (at most 70) at SS func
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS func
+     - release-5
+     - closure-3
+   * - Worst tree-pin slew
+     - 70.2 ps
+     - 57.5 ps
+   * - Insertion
+     - 309.5 ps
+     - 300.0 ps
+   * - Skew
+     - 30.1 ps
+     - 25.7 ps
+   * - SRAM clock pins, earliest to latest
+     - 302.3 to 309.5 ps
+     - 293.7 to 300.0 ps
+   * - Flow's final report, setup at SS
+     - +21.5 ps
+     - +66.3 ps
+
+The SRAMs are now clocked about 9 ps earlier, and the flow's own final figure rose by 45 ps. The
+worst path of release-5 ended at an SRAM's write data (``u_compiler.walk_row[1]`` into
+``u_lookup.u_group_table``); which paths gained was not examined. The move shifted the figures
+that the sign-off's record holds, so ``runs/signoff.csv`` was written again from closure-3
+(``release.rst``). The other corners and
+the shift mode ran in release-6.

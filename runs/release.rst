@@ -231,3 +231,40 @@ written again, and the whole sign-off compared its figures with the recorded one
 
 Every own check gave the figures above again, and the target failed on the RC correlation
 alone, as it must while that miss stands. It took 78 minutes.
+
+Release run (release-5), stopped
+--------------------------------
+
+A clean checkout of commit be3c71e was built and signed off with ``make signoff``. The layout
+was the same as closure-2's (the final DEFs are equal but for their date lines). The whole
+sign-off compared its figures with ``runs/signoff.csv`` and passed:
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SCAN PASS: 16 chains, 15992 flops
+
+The four-state reset run passed on the RTL and the synthesized netlist with three seeds each.
+Setup at SS +32.0 ps, hold at FF +8.9 ps, shift setup +547.9 ps, workload power 88.9 mW, static
+drop VDD 1.36% and VSS 1.39%, 95,565 placed cells.
+
+Our clock-tree check then failed at the slow corner:
+
+.. code-block:: text
+
+   INFO worst clock slew 70.2 ps at u_shadow.u_ram.u_shadow_bank1_clk_clock_buffer/A, 17068 tree pins
+   FAIL clock slew 70.2 ps (at most 70) at SS func
+
+The pin is the input of the cell that the tree hook adds for each SRAM clock pin, a copy of the
+leaf cell of the nearest register, fed from that cell's own input net. The hook placed the copy
+at the SRAM pin, so its input wire ran from the leaf level across the bank. The fix places the
+copy beside the cell that it copies, where the tree built the input wire, and lets the copy
+drive the SRAM pin (``flow/cts_finish.tcl``, closure-3 in ``clock_slew.rst``).
+
+The rest of the run is not valid. The disk filled while the own checks ran, so the netlist
+bench of the idle-power check and the RC extraction stopped on write errors, and their bad cases
+with them; the stage guard passed at 10.46 ps. The run was then stopped during the hand-off check
+(func and shift at SS and TT had passed) when the session's shell was restarted. Old builds
+were removed, and the checks ran again in release-6.
