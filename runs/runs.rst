@@ -153,6 +153,33 @@ give.
      - 0
      - -
      - -
+   * - release-5
+     - whole sign-off, PASS; own checks stopped
+     - +32.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 95,565
+     - 13,632
+   * - closure-3
+     - partial sign-off, PASS
+     - +77.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - -
+     - 13,670
+   * - release-6
+     - whole sign-off, PASS
+     - +77.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 95,822
+     - 13,670
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires estimated by
 fan-out. Layout slacks are the flow's own until route-2; eco-1's are the sign-off's, extracted.
@@ -161,8 +188,10 @@ trial layouts for the core sized to the scan netlist (``floorplan.rst``), and ma
 trial of the stage margins at 0 that release-4 then built from a clean checkout
 (``release.rst``). closure-1 took the new grid and the clock-path slew limit (``grid.rst``,
 ``clock_slew.rst``), closure-2 the RC set of rc-fit-3 (``rc.rst``), and its stage data set the
-margins that the release run builds with (``stage_guard.rst``, which also holds guard-1 to
-guard-6 on release-4). idle-power-1 (``idle_power.rst``) and handoff-1 (``handoff.rst``) read
+margins that the release runs build with (``stage_guard.rst``, which also holds guard-1 to
+guard-6 on release-4). release-5 was stopped after our clock check missed by 0.2 ps
+(``release.rst``); closure-3 took the fix (``clock_slew.rst``) and wrote the record again, and
+release-6 is release 1.0. idle-power-1 (``idle_power.rst``) and handoff-1 (``handoff.rst``) read
 release-4's layout and views again. The RC fits and
 checks on the release-2 layout (rc-fit-1, rc-fit-2, rc-check-2) are in ``rc.rst``. The records
 are in this folder, one file for each run or group of runs.
