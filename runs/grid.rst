@@ -70,5 +70,6 @@ closure-1 is the full flow with this grid and the clock-path slew limit (commits
 The VDD drop rose by 0.09 points. Its worst point stays at the group table, whose supply comes
 down through the same M6 and M7 straps; the new phase moves the M5 pairs over the table by
 about 0.9 um, and why that costs 0.6 mV was not examined. The grid and macro checks of the
-sign-off passed on closure-1 (7 and 11 items). DRC and LVS were not run on closure-1; the
-release run runs them.
+sign-off passed on closure-1 (7 and 11 items). DRC and LVS were not run on closure-1. On
+release-6, which has the same grid, every sign-off check passed, DRC and LVS among them, and
+the drop was VDD 1.36% and VSS 1.39%.

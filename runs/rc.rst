@@ -261,3 +261,17 @@ Not checked, and open:
   fits with known coupling, the resistance shares from sign-off's SPEF, the path comparison and
   the runs with via resistance at zero come from a short analysis in Python and in the router,
   which was not committed.
+
+On release-6 (commit a022569, the refitted set and the flow of closure-3) the check gave:
+
+.. code-block:: text
+
+   FIGURE rc_within_10pct_share 67.72
+   INFO 10513 nets longer than 20 um, 7119 within 10%, 0 without an estimate
+   INFO estimated over extracted: median 0.989, 10th percentile 0.874, 90th percentile 1.137
+   INFO 0 of these nets made (0) or rewired (0) after global route
+   INFO clock-tree nets: 477 nets, median 1.108, 10th percentile 1.000, 90th percentile 1.213, 45.5% within
+   FAIL 67.72% of nets within 10% (at least 90%)
+
+The third attempt thus ends at 67.7% against 90%. The row stays in ``signoff/pending`` with
+this figure and the coupling as its cause, and the block is not signed off by our own bar.

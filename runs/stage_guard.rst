@@ -305,3 +305,6 @@ final report alone:
 The stage data of closure-2, with the RC set that the third RC fit left, set the margins in
 ``flow/stage_margins.mk`` to 10 ps at placement (36.9 ps against 31.0 ps extracted) and 0 ps at
 the clock tree and global route (-1.0 and -1.1 ps). The release run is the first built with them.
+
+On release-6 the flow's final report read +66.32 ps against the sign-off's extracted +77.17 ps,
+a gap of 10.85 ps (``check-stage-guard``).
