@@ -565,20 +565,23 @@ at least 14 um apart. The tap insertion also keeps rows 2 um from every macro ed
 RC set and correlation data
 ---------------------------
 
-The flow estimates wires with a per-layer RC set, ``flow/layer_rc.tcl``. Its resistances are the
-kit's. Its capacitances are fitted by ``make rc-fit`` on a routed layout: the routed wires are
-extracted with the platform's rules as sign-off extracts them, the flow's own router routes the
-same placement again and estimates it one layer at a time, and a least-squares fit on the
-relative error, trimmed in rounds, picks the values that put the most nets over 20 um within
-10%. ``make check-rc-correlation`` then holds the committed set to the requirement on the final
-layout: estimated wire capacitance at global route within 10% of extraction for 90% of those
-nets. Its data (the extracted and estimated SPEF, both length reports) is the correlation data
+The flow estimates wires with a per-layer RC set, ``flow/layer_rc.tcl``. ``make rc-fit`` fits
+its capacitances and resistances on a routed layout: the routed wires are extracted with the
+platform's rules as sign-off extracts them, the database that the flow wrote after global route
+and its repairs is estimated in the flow's router one layer at a time, and a least-squares fit
+on the relative error, trimmed in rounds, picks the values that put the most nets over 20 um
+within 10%. ``make check-rc-correlation`` then holds the committed set to the requirement on
+the final layout: estimated wire capacitance at global route within 10% of extraction for 90%
+of those nets, matched by name and pins, with nets made or rewired after global route reported
+apart. ``make rc-split`` lays each miss to its length part or its capacitance-per-micron part.
+The data (the extracted and estimated SPEF, the length and pin reports) is the correlation data
 handed on with the flow.
 
-The extraction spreads by about a tenth around any value per layer and micron, from coupling to
-the neighbours, so a per-layer set does not reach 90% on this block: the fit on the release-2
-layout put 65.5% of the nets within 10%, and a fit on the routed per-layer lengths themselves
-53.6% (``runs/rc.rst``).
+About half of each net's extracted capacitance is coupling to its neighbours, and the set's
+error follows that share, which a value per layer and micron cannot follow. Three attempts are
+recorded in the run records (rc-fit-1 to rc-fit-3). The last put 64.9% of the nets within 10%
+on the layout it was fitted on and 67.7% on release-6, and 85% of the misses come from the
+capacitance per micron, so a per-layer set does not reach 90% on this block.
 
 Verification plan
 =================
