@@ -13,17 +13,18 @@ time and power the block. The ports, message formats, handshakes and resets are 
 *Orpiment-KSE interface*, and the floorplan, clocking and derivation of the budgets in
 *Orpiment-KSE plan*.
 
-Every figure names the run that made it and the report that holds it, so that it can be
-replaced from the final release run:
+Every figure names the run that made it and the report that holds it:
 
-* **release-4** is the release build of the last layout: a clean checkout of commit 3fd6c12
-  built with ``make gds handoff``, the whole sign-off run on it at commit 48c1d88, and our own
-  layout checks run on the same build with the sign-off's parasitics. Its figures come from
-  the sign-off's ``report.json`` (named by key below) and from the FIGURE lines of the own
-  checks.
-* **handoff-1** is our loading of release-4's hand-off views as the chip loads them, with
-  ``make check-handoff-views`` (see What was run). Its figures are the FIGURE lines of that
-  target.
+* **release-6** is the run of release 1.0, ``make signoff`` on a clean checkout of commit
+  a022569. It built the block from the RTL to GDS with the ECO stage, wrote the hand-off views,
+  and then ran the whole sign-off, the scan shift and reset simulations and our own layout
+  checks on the sign-off's parasitics. Its figures come from the sign-off's ``report.json``
+  (named by key below), from the FIGURE lines of the own checks and from the log of ``make
+  signoff``.
+* The **hand-off check** of release-6 (handoff-3 in the run records) is ``make
+  check-handoff-views``, which loads the hand-off views as the chip loads them. It ran on the
+  release-6 build beside the later steps of ``make signoff``, with the same views (see What was
+  run).
 
 Figures that rest on the SRAMs' typical-only timing view, or on the power of 4 mW per SRAM,
 are marked *estimate*.
@@ -59,8 +60,8 @@ otherwise count the driver of each input into every arc.
    * - Netlist
      - ``kse.v``
      - all
-     - The final netlist with the scan chains stitched: 95,998 standard cells and the
-       eight SRAMs (handoff-1 links 96,006 instances). Tap and filler cells are not in it.
+     - The final netlist with the scan chains stitched: 95,822 standard cells and the
+       eight SRAMs (``placed_cells``, release-6). Tap and filler cells are not in it.
    * - Timing model
      - ``kse_slow.lib``, ``kse_typical.lib``, ``kse_fast.lib``
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, in mode ``func`` only
@@ -70,76 +71,97 @@ otherwise count the driver of each input into every arc.
        period. It has no OCV derate, which the chip applies, no power data and no shift
        mode. The SRAMs' timing at every corner is their typical view with a 10% derate,
        so the minimum period is an estimate (no port arc passes through an SRAM). At SS it
-       gives ``core_clk`` 949.6 ps and ``os_clk`` 756.8 ps (release-4, ``kse_slow.lib``).
+       gives ``core_clk`` 907.1 ps and ``os_clk`` 746.5 ps (release-6,
+       ``minimum_period`` arcs of ``kse_slow.lib``).
    * - Parasitics
      - ``kse_slow.spef``, ``kse_typical.spef``, ``kse_fast.spef``
      - SS, TT, FF
      - The router's extraction with the platform's rules, coupling included. The rules
-       have one RC corner, so the three files are equal but for rounding. They carry
-       128.8 pF of wire capacitance, 9.6% more than the sign-off's extraction (117.5 pF,
-       ``wire_capacitance_SS_pf``), so timing on them reads a few ps pessimistic.
+       have one RC corner, so the three files are equal. They carry 129.7 pF of wire
+       capacitance, 9.5% more than the sign-off's extraction (118.5 pF,
+       ``wire_capacitance_SS_pf``, release-6), so timing on them reads a few ps
+       pessimistic.
    * - Constraints
-     - ``kse.sdc``
-     - mode ``func`` only
-     - ``write_sdc`` of the functional constraints as read in the slow session. Port
-       delays refer to a register clock pin near the mean clock arrival
-       (``-reference_pin``), and no input has a driving cell. There is no shift-mode
-       SDC (see Open items).
+     - ``kse_func.sdc``, ``kse_shift.sdc``
+     - ``func``, ``shift``
+     - ``write_sdc`` of each mode's constraints as read in a session of the slow corner.
+       Port delays refer to a register clock pin near the mean clock arrival
+       (``-reference_pin``), and no input has a driving cell. The shift copy holds the
+       select pins (``SE``) of the 15,992 scan flops at 1 and leaves ``scan_en`` free with
+       its port delays (see Scan).
 
 Timing on the hand-off views
 ----------------------------
 
-handoff-1 loaded each corner in a fresh session: the abstract with the kit's technology,
-cell and SRAM LEF, the timing model with the kit's Liberty of that corner, and then the
-netlist with that corner's SPEF and the functional SDC. Every loaded net was annotated, no
-endpoint was left unconstrained, and the timing model's pins, the abstract's and the
-netlist's ports agree.
+The hand-off check loads each corner and mode in a fresh session: the abstract with the kit's
+technology, cell and SRAM LEF, the timing model with the kit's Liberty of that corner, and then
+the netlist with the mode's SDC and the corner's SPEF. It fails on a loaded net without
+parasitics, on an unconstrained endpoint, or where the timing model's pins, the abstract's and
+the netlist's ports disagree. On release-6 every view loaded at every corner and mode, with no
+warning of its own (30 STA-1212 warnings come from the kit's Liberty), every loaded net was
+annotated (37 drivers without parasitics, none with a load), and no endpoint was unconstrained.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 20 20 20 20 20
 
-   * - Mode ``func``
-     - Setup, handoff-1
-     - Hold, handoff-1
-     - Setup, release-4
-     - Hold, release-4
-   * - SS
-     - +24.9 ps
-     - +16.2 ps
-     - +32.1 ps
-     - +29.6 ps
-   * - TT
-     - +193.1 ps
-     - +9.3 ps
-     - +190.7 ps
-     - +18.8 ps
-   * - FF
-     - +258.9 ps
-     - +4.9 ps
-     - +260.1 ps
-     - +9.2 ps
+   * - Corner, mode
+     - Setup, hand-off views
+     - Hold, hand-off views
+     - Setup, sign-off
+     - Hold, sign-off
+   * - SS, ``func``
+     - +66.3 ps
+     - +11.2 ps
+     - +77.2 ps
+     - +24.0 ps
+   * - SS, ``shift``
+     - +535.2 ps
+     - +11.2 ps
+     - +537.6 ps
+     - +24.0 ps
+   * - TT, ``func``
+     - +223.0 ps
+     - +11.4 ps
+     - +216.7 ps
+     - +16.0 ps
+   * - TT, ``shift``
+     - +685.0 ps
+     - +11.4 ps
+     - +686.5 ps
+     - +16.0 ps
+   * - FF, ``func``
+     - +278.7 ps
+     - +8.6 ps
+     - +275.8 ps
+     - +10.0 ps
+   * - FF, ``shift``
+     - +764.7 ps
+     - +8.6 ps
+     - +766.0 ps
+     - +10.0 ps
 
-release-4's slacks are the sign-off's (``setup_slack_func_SS_ns`` and the like), with the
-sign-off's extraction and a BUFx4 driving every input. The setup figures include paths into
-and out of the SRAMs and are estimates. Setup on the hand-off views reads 7.2 ps lower at SS
-because their SPEF carries more wire capacitance (see the table above).
+The sign-off's figures are release-6's, with the sign-off's extraction and a BUFx4 driving
+every input (``setup_slack_func_SS_ns`` and the like). The setup figures include paths into and
+out of the SRAMs and are estimates. The flow's own final report of the ECO run, which times the
+extraction that the hand-off SPEF carries, read +66.3 ps at SS (``6_finish.rpt`` of release-6),
+and setup on the hand-off views at SS is the same +66.3 ps.
 
-The worst hold path on the hand-off views is an input port (``ingress_data[130]`` into its
-L0 register) at every corner, because the hand-off SDC gives the inputs an ideal edge. With
-the sign-off's BUFx4 added on every input, the same views gave +29.9 ps at SS and +10.0 ps
-at FF, with the worst hold inside the block (handoff-1, diagnostic copy of the SDC). The
-chip's own driver and wire on the ingress port therefore add to the 4.9 ps at FF, and the
-hold margin inside the block is about 10 ps at FF.
+With a BUFx4 on every input, the sign-off's worst hold paths on release-6 lie inside the block
+at every corner (at FF ``u_event_cdc.input_data[32]`` into the scan input of
+``u_event_cdc.memory[6][54]``, +10.0 ps). The hand-off SDC gives the inputs an ideal edge, so on
+the views the worst hold path is an ``ingress_data`` port into its L0 register at every corner
+(``ingress_data[152]`` at FF, +8.6 ps). The chip's own driver and wire on the ingress port add
+to that margin.
 
 Abstract
 ========
 
 The outline is 155.466 um (north and south) by 217.620 um (west and east), 33,833 um2, with
-the core 2.16 um inside it on every side (``die_width_um``, ``die_height_um``, release-4).
+the core 2.16 um inside it on every side (``die_width_um``, ``die_height_um``, release-6).
 Every signal pin is a 0.024 x 0.084 um shape on the outline, on M4 on the west and east
 edges and on M5 on the north and south edges. Coordinates below are from the block's
-lower-left corner.
+lower-left corner, from release-6's ``kse.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +222,8 @@ Layers
        VSS pins
      - only the chip's supply straps on the block's M9 pins
 
-Routed signal wire per layer at release-4 (``wire_length_M2_um`` to ``wire_length_M9_um``):
-M2 113.7 mm, M3 184.9 mm, M4 157.4 mm, M5 122.6 mm, M6 96.7 mm, M7 56.3 mm, and none on M1,
+Routed signal wire per layer at release-6 (``wire_length_M2_um`` to ``wire_length_M9_um``):
+M2 117.7 mm, M3 183.9 mm, M4 155.9 mm, M5 119.5 mm, M6 96.1 mm, M7 60.0 mm, and none on M1,
 M8 and M9.
 
 The abstract obstructs the whole outline on M1 to M9 and on the threshold-voltage implant
@@ -216,7 +238,10 @@ Supply connection
 The block's supply pins are 14 VDD and 14 VSS stripes on M9, vertical, each 1.6 um wide and
 running from y = 2.151 to 215.469 um. VSS stripes start at x = 3.36 um and VDD stripes at
 x = 6.56 um, each repeating every 10.8 um. Inside the block they join the M8 straps, which
-join M7, M6, M5 and the rails below.
+join M7, M6, M5 and the rails below. The M5 straps over the SRAMs lie on the same tracks as
+the core's, and every SRAM pin edge lies in a gap between two strap pairs, so no strap is cut
+beside an SRAM. On release-6 the nearest strap lay 0.632 um from a pin edge (the grid step's
+line in the log of ``make signoff``).
 
 The chip connects its grid only through these pins. Its M9 straps must land on the
 block's M9 stripes, so where the chip's M9 grid runs on across the block it takes the same
@@ -233,8 +258,13 @@ every crossing between them is inside the block. In mode ``shift`` both run at 1
 ``core_clk`` root and its gated groups sit at the die centre, and ``os_clk`` has a small tree
 at the north edge centre.
 
-Insertion delay
----------------
+Both modes' constraints limit the slew at every pin of either tree to 70 ps
+(``set_max_transition -clock_path 70``), and the hand-off SDC keeps the limit. *Orpiment-KSE
+plan*, section Clocks, derives the value from the library. The tree builder aims the leaves at
+53.9 ps.
+
+Insertion delay and slew
+------------------------
 
 The chip balances its tree to the block's clock ports with these figures. The timing model
 carries the same insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
@@ -250,46 +280,54 @@ each clock pin, so a chip-level timer reads it from the model.
      - FF
      - Run and source
    * - ``core_clk``, register and SRAM clock pins, earliest to latest
-     - 276.7 to 305.3 ps
-     - 198.8 to 224.4 ps
-     - 154.8 to 178.7 ps
-     - release-4, own clock-tree check (``clock_insertion_ps_*``): late arrival, with the
-       sign-off's SPEF, a BUFx4 driving the port and 5% OCV
+     - 280.0 to 308.3 ps
+     - 199.7 to 228.9 ps
+     - 154.5 to 185.1 ps
+     - release-6, own clock-tree check (``clock_insertion_ps_*_func`` and its INFO lines): late
+       arrival, with the sign-off's SPEF, a BUFx4 driving the port and 5% OCV
    * - ``core_clk`` skew
-     - 28.6 ps
-     - 25.6 ps
-     - 23.8 ps
-     - release-4, own clock-tree check (``clock_skew_ps_*``)
+     - 28.3 ps
+     - 29.2 ps
+     - 30.7 ps
+     - release-6, own clock-tree check (``clock_skew_ps_*_func``)
+   * - Worst slew at a pin of either tree, limit 70 ps
+     - 59.5 ps
+     - 52.7 ps
+     - 49.4 ps
+     - release-6, own clock-tree check (``clock_slew_ps_*_func``)
    * - ``core_clk`` mean arrival at the port registers
-     - 265.5 ps
-     - 192.5 ps
-     - 151.5 ps
-     - release-4, sign-off (``clock_arrival_core_clk_func_*_ns``)
+     - 268.8 ps
+     - 195.0 ps
+     - 153.3 ps
+     - release-6, sign-off (``clock_arrival_core_clk_func_*_ns``)
    * - ``os_clk`` mean arrival
-     - 121.8 ps
-     - 86.5 ps
-     - 67.7 ps
-     - release-4, sign-off (``clock_arrival_os_clk_func_*_ns``)
-   * - ``core_clk``, register and SRAM clock pins on the hand-off views, earliest early
-       to latest late arrival
-     - 204.6 to 269.5 ps
-     - 151.0 to 202.6 ps
-     - 120.4 to 164.3 ps
-     - handoff-1 (``clock_arrival_ps_core_clk_*_func``), no driver, 5% OCV
+     - 99.5 ps
+     - 69.9 ps
+     - 54.1 ps
+     - release-6, sign-off (``clock_arrival_os_clk_func_*_ns``)
+   * - ``core_clk`` on the hand-off views, earliest early to latest late arrival
+     - 203.5 to 272.0 ps
+     - 150.7 to 206.8 ps
+     - 119.8 to 170.8 ps
+     - hand-off check of release-6 (``clock_arrival_ps_core_clk_*_func``), no driver, 5% OCV
    * - ``os_clk``, the same
-     - 86.0 to 107.3 ps
-     - 62.8 to 78.5 ps
-     - 49.8 to 64.1 ps
-     - handoff-1 (``clock_arrival_ps_os_clk_*_func``)
+     - 51.7 to 81.7 ps
+     - 39.5 to 60.0 ps
+     - 32.5 to 48.3 ps
+     - hand-off check of release-6 (``clock_arrival_ps_os_clk_*_func``)
 
-The figures are the same in both modes, because ``scan_en`` changes no clock path. handoff-1's
-range is the one that the timing model's clock-tree arcs give once the chip applies 5% OCV to
-them (at SS, 215.3 and 256.6 ps for a rising edge at the port). The latest ``core_clk`` pin at
-every corner is an SRAM clock pin, so the insertion rests in part on the SRAMs' typical view.
-The own check's latest arrival lies 14 ps (FF) to 36 ps (SS) above handoff-1's. Almost all of
-it is the BUFx4 driver on the port: with that driver added, the hand-off views gave 302.9 ps at
-SS (handoff-1, diagnostic copy of the SDC). A chip that drives ``core_clk`` with a weaker
-buffer or a longer wire sees more.
+The figures are the same in both modes, because ``scan_en`` changes no clock path. With a
+rising edge of zero slew at the port, the timing model's clock-tree arcs give 214.2 to 259.0 ps
+for ``core_clk`` and 54.5 to 77.8 ps for ``os_clk`` at SS (release-6, ``kse_slow.lib``), before
+the chip's OCV. The latest ``core_clk`` pin is an SRAM clock pin (shadow bank 1 at SS and TT,
+shadow bank 0 at FF), so the insertion rests in part on the SRAMs' typical view. The own check
+drives the port with a BUFx4, which the hand-off SDC leaves out, so a chip that drives
+``core_clk`` with a weaker buffer or a longer wire sees more.
+
+The own clock-tree check judges every tree pin at each corner and mode. On release-6 all six
+runs passed, and the worst of the 17,068 tree pins was the clock pin of shadow bank 0 in every
+run. The sign-off's own clock slew, at the register clock pins at TT, was 42.4 ps against 60 ps
+(release-6, ``clock_slew_ps``).
 
 Port budgets
 ------------
@@ -342,7 +380,8 @@ everywhere. *Orpiment-KSE plan*, section Port budgets, derives the time left ins
 
 The driver and load are the sign-off's (``[[timing.port]]`` of the sign-off configuration).
 The hand-off SDC keeps the 4 fF loads and drops the driver. The sign-off's port skew, the
-spread of clock arrival over the port registers, was 6.5 ps at release-4 (``port_skew_ns``).
+spread of clock arrival over the port registers, was 8.8 ps at release-6
+(``port_skew_ns``).
 
 Scan
 ----
@@ -374,9 +413,16 @@ and every clock gate's test enable, so a shift opens every gate. Shift runs at 1
      - 596
      - same polarity
 
-The chains hold 15,992 flops. Figures from release-4's scan shift simulation of the final
-netlist (``SCAN CHAIN`` lines of ``make scan-shift``). The RTL ties ``scan_out`` low, so only
-the stitched netlist has the chains.
+The chains hold 15,992 flops. Figures from release-6's scan shift simulation of the final
+netlist (``SCAN CHAIN`` lines of ``make scan-shift``), which shifted every chain with each clock
+alone and with both together, without a mismatch. The RTL ties ``scan_out`` low, so only the
+stitched netlist has the chains.
+
+The block's own shift constraints hold ``scan_en`` at 1. A timer then sees a constant on every
+clock gate's test enable and passes no clock edge through the gates, which leaves every gated
+register without a clock. The hand-off ``kse_shift.sdc`` therefore holds the scan flops'
+``SE`` pins at 1 instead and leaves ``scan_en`` free. A chip that writes its own shift
+constraints for the block should do the same.
 
 Resets
 ======
@@ -407,23 +453,30 @@ Power
      - Value
      - Run and source
    * - Workload, whole block, TT
-     - 89.1 mW (*estimate*)
-     - release-4, sign-off power on the bench workload (``power_mw``)
+     - 89.0 mW (*estimate*)
+     - release-6, sign-off power on the bench workload (``power_mw``)
    * - of which in the eight SRAMs
      - 66.4 mW (*estimate*)
-     - release-4, sign-off (``macro_power_mw``)
+     - release-6, sign-off (``macro_power_mw``)
    * - Standard cells, workload
-     - 22.98 mW
-     - release-4, own idle-power check (``workload_cell_power_mw``)
+     - 22.7 mW
+     - release-6, sign-off (``power_mw`` less ``macro_power_mw``)
+   * - of which in the clock network, as the sign-off groups it
+     - 5.33 mW
+     - release-6, sign-off (``clock_power_mw``)
    * - Standard cells, idle (links up, no orders, no sweep)
-     - 3.39 mW, 14.74% of the workload's
-     - release-4, own idle-power check (``idle_cell_power_mw``)
+     - 3.26 mW, 14.28% of the workload's 22.85 mW
+     - release-6, own idle-power check (``idle_cell_power_mw``, ``idle_power_ratio_pct``)
    * - Leakage
-     - 1.06 mW
-     - release-4, sign-off (``leakage_power_mw``)
+     - 1.09 mW
+     - release-6, sign-off (``leakage_power_mw``)
 
-The chip's four instances draw about 356 mW under the workload. The idle figure covers the
-standard cells only, and the SRAMs' idle power was not measured.
+The chip's four instances draw about 356 mW under the workload. The requirement holds the
+standard cells' idle power to 15% of their workload power. Our idle-power check measures it
+on the final netlist and splits it into the clock tree before and behind the gates, the
+ungated and gated registers and the other logic. On release-6 the 1,306 ungated core registers
+took 50.6% of the idle standard-cell power and the core tree before the gates 29.4%, and the
+margin to 15% was 0.16 mW. The SRAMs' idle power is not measured.
 
 Static IR drop
 --------------
@@ -441,17 +494,17 @@ the block leaves of the total.
      - Left of 2%
      - Run and source
    * - VDD
-     - 8.91 mV, 1.27%
-     - 5.1 mV, 0.73%
-     - release-4, sign-off ir, at the group table (*estimate*)
+     - 9.55 mV, 1.36%
+     - 4.5 mV, 0.64%
+     - release-6, sign-off ir, at the group table (*estimate*)
    * - VSS
-     - 9.78 mV, 1.40%
-     - 4.2 mV, 0.60%
-     - release-4, sign-off ir (``ir_drop_mv``), at the high trader table (*estimate*)
+     - 9.76 mV, 1.39%
+     - 4.2 mV, 0.61%
+     - release-6, sign-off ir (``ir_drop_mv``), at the high trader table (*estimate*)
 
 The sign-off states the drop as a share of 0.70 V, the supply of the typical corner at which
 it computes the power, so 2% is 14.0 mV there. At the slow corner's 0.63 V the same 2% is 12.6
-mV, and the chip's grid then has 3.7 mV on VDD and 2.8 mV on VSS. The block takes its measured
+mV, and the chip's grid then has 3.1 mV on VDD and 2.8 mV on VSS. The block takes its measured
 drop as its share, and the chip's budget at each instance is the rest. The drop rests on the
 workload's power, with the SRAMs at 4 mW each in the sign-off configuration, so it is an
 estimate.
@@ -460,8 +513,8 @@ Flow hand-off
 =============
 
 The flow is the template for later blocks. Its tool-specific parts (the make include of the
-layout, the synthesis script and the tool versions) are in ``tools/``, and everything else
-keeps to OpenROAD's commands and variables.
+layout, the synthesis script, the hooks and the tool versions) are in ``tools/``, and
+everything else keeps to OpenROAD's commands and variables.
 
 .. list-table::
    :header-rows: 1
@@ -480,12 +533,14 @@ keeps to OpenROAD's commands and variables.
        barred cell with its reason, SLVT flops, latches and clock gates among them)
      - ``make kit``
    * - RC set
-     - ``flow/layer_rc.tcl``, the kit's resistances with capacitances fitted per layer to
-       extraction (the kit's own set, ``build/kse/kit/layer_rc.tcl``, is the starting point)
-     - ``make rc-fit`` on a routed layout, judged by ``make check-rc-correlation``
+     - ``flow/layer_rc.tcl``, with each signal layer's resistance and capacitance fitted to
+       extraction and the kit's via resistances (the kit's own set,
+       ``build/kse/kit/layer_rc.tcl``, is the starting point)
+     - ``make rc-fit`` on a routed layout (capacitance on the flow's own global route),
+       judged by ``make check-rc-correlation``
    * - Stage margins
-     - ``flow/stage_margins.mk``, the setup margin of placement, clock tree and global route,
-       with the data they were set from
+     - ``flow/stage_margins.mk``, the setup margin of placement (10 ps), clock tree and
+       global route (0 ps each), with the data they were set from
      - ``make stage-correlation`` gives the data, ``make check-stage-guard`` judges the
        final run
    * - Correlation data
@@ -499,16 +554,28 @@ keeps to OpenROAD's commands and variables.
        ``constraints/``
      - ``make gds handoff``
 
+The flow's final report times each input of a gate on its own, as the sign-off's timer does,
+so that its post-route slack can be held to the sign-off's. On release-6 the flow's final
+figure was +66.3 ps (``6_finish.rpt`` of the ECO run) against the sign-off's +77.2 ps. The stage
+guard judges that gap against 20 ps and passed at 10.85 ps (``setup_estimate_error_ps``).
+
 What was run
 ============
 
-* release-4: the whole sign-off, our own layout checks and the scan shift simulation on the
-  release build.
-* handoff-1: ``make check-handoff-views`` on release-4's hand-off views, each corner and mode
-  in a fresh OpenROAD session, and ``make check-handoff-views-bad``, which removes the net of
-  ``ingress_valid`` from the slow SPEF and passes only when the check fails on it. It failed
-  as it must.
-* The shift mode on the hand-off views was timed only with a stand-in SDC (see Open items).
+* release-6: ``make signoff`` on the release build. The sign-off gave ``SIGNOFF PASS kse: 29
+  passed`` (not applicable: frozen, antenna, rebuilt, levels, faults), and its record check
+  passed 17 of 17 figures against the record written from closure-3. The scan shift passed on
+  all 16 chains of the final netlist, and the four-state reset runs passed on the RTL and the
+  synthesis netlist with three seeds each. Of our own layout checks, the clock-tree check
+  passed insertion, skew and slew at SS, TT and FF in both modes, and the starting utilization
+  (52.43%) and the SLVT share (2.65%) passed.
+* The idle-power check, the bad cases of the own checks and the later steps queue behind the
+  netlist bench of the idle-power check, which took about half an hour to build. The RC
+  correlation, the stage guard, the hand-off check at all six corners and modes, the
+  event-crossing proof and the watched mutant runs, each with its bad case, therefore also ran
+  beside ``make signoff`` on the same build and the same sign-off parasitics. The RC
+  correlation failed (67.72%), every other one passed, and each bad case failed as it must.
+* ``signoff run --release`` on the same build gave ``SIGNOFF PASS kse: 29 passed``.
 
 Not run: no chip-level placement, routing, grid or timing with the block, no timing through
 the Liberty model in a chip context, no check of the GDS merge at a chip, and no power or
@@ -517,26 +584,20 @@ drop analysis at a corner other than TT.
 Open items
 ==========
 
-* **No shift-mode SDC in the hand-off.** ``make handoff`` writes the functional constraints
-  only, so handoff-1 failed the shift mode at every corner on a missing view.
-* **Shift mode untimed in OpenSTA as constrained.** With ``scan_en`` held at 1 by case
-  analysis, OpenSTA passes no clock edge through a clock gate whose test enable is held at 1,
-  and 16,851 endpoints were unconstrained at every corner (handoff-1, stand-in shift SDC). A
-  chip that times the shift mode in OpenSTA should hold the scan flops' ``SE`` pins at 1
-  instead of the ``scan_en`` port. Done so, the shift mode timed +526.1 ps setup at SS, +677.7
-  at TT and +758.3 at FF (the sign-off's shift setup at SS was +532.3 ps), with hold as in
-  ``func``.
-* **Hold at the ingress port with an ideal driver.** +4.9 ps at FF on the hand-off views
-  (handoff-1), against +9.2 ps in sign-off with a BUFx4 driver.
+* **RC correlation.** The target is 90% of the nets over 20 um within 10% of extraction, and
+  no layout measured so far has met it. Release-6 put 67.72% of them within 10%
+  (``rc_within_10pct_share``). Most misses come from each net's coupling to its neighbours, which no value per layer
+  and micron can follow, so the RC set handed on does not meet its target.
+* **Hand-off parasitics.** The SPEF in the hand-off is the router's extraction, 9.5% above the
+  sign-off's in wire capacitance (129.7 against 118.5 pF, release-6), and carries one RC
+  corner.
+* **Hold at the ingress port with an ideal driver.** The worst hold path on the hand-off views
+  runs from an ``ingress_data`` port at every corner (+8.6 ps at FF on release-6), because the
+  hand-off SDC has no driving cell. With a BUFx4 the sign-off's worst hold paths of release-6
+  lie inside the block (+10.0 ps at FF).
 * **SRAM figures are estimates.** The SRAMs have a typical view only, taken at every corner
   with a 10% derate, and their power rests on the sign-off's per-SRAM figure. The sign-off
-  reports 66.4 mW in the SRAMs, where eight SRAMs at 4 mW give 32 mW. Why was not examined.
-* **Hand-off parasitics.** The SPEF in the hand-off is the router's extraction, 9.6% above
-  the sign-off's in wire capacitance, and carries one RC corner.
-* **RC correlation.** 63.0% of nets over 20 um within 10% against the 90% required
-  (release-4, ``rc_within_10pct_share``), so the RC set handed on does not meet its target.
-  The flow's post-route setup figure lay 11.8 ps below the extracted one (release-4,
-  ``setup_estimate_error_ps``), within the 20 ps required.
-* **Clock slew.** Worst clock-tree slew 74.1 ps at SS at the input of a tree buffer (release-4,
-  own clock-tree check). The release-4 constraints set no clock-path slew limit. Both modes'
-  constraints now limit it to 70 ps, which no release run has judged yet.
+  reports 66.4 mW in the SRAMs (release-6, ``macro_power_mw``), where eight SRAMs at
+  4 mW give 32 mW. Why was not examined.
+* **SRAM cells empty in the GDS.** The kit's SRAMs have no layout, so the chip's merge must
+  supply their cells or accept them empty.

@@ -1,5 +1,8 @@
-Hand-off views loaded as the chip loads them (handoff-1)
-========================================================
+Hand-off views loaded as the chip loads them (handoff-1 to handoff-3)
+=====================================================================
+
+handoff-1: release-4
+--------------------
 
 ``make check-handoff-views`` ran on the hand-off views of release-4 (``build/kse/handoff/`` of
 the clean build of commit 3fd6c12), read-only, with the kit set-up of the same build. Each
@@ -18,7 +21,7 @@ unconstrained endpoint (``check_setup -unconstrained_endpoints``), and prints th
 hold slack with the clock arrival range of each clock. A full pass took 3 min 42 s.
 
 Loads and warnings
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +47,7 @@ Loads and warnings
      - loaded
      - none
    * - ``kse_shift.sdc``
-     - **missing**: ``make handoff`` does not write it
+     - **missing**: ``make handoff`` did not write it then
      - not loaded
    * - SPEF, each corner
      - loaded, every loaded net annotated in whole (37 drivers without parasitics, none with
@@ -52,7 +55,7 @@ Loads and warnings
      - none
 
 Slacks
-------
+~~~~~~
 
 .. code-block:: text
 
@@ -114,7 +117,7 @@ at SS, and +254.6 ps setup and +10.0 ps hold at FF, with the worst hold paths in
 The latest ``core_clk`` arrival at SS rose from 269.5 to 302.9 ps.
 
 Shift mode with a stand-in SDC
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 To time the shift mode anyway, a stand-in ``kse_shift.sdc`` was written as ``make handoff``
 writes the functional one: the shift constraints of release-4 without ``set_driving_cell``, read
@@ -155,7 +158,7 @@ clock gates pass the clock and every endpoint was constrained:
      - the same
 
 Bad input
----------
+~~~~~~~~~
 
 ``make check-handoff-views-bad`` removes the ``*D_NET`` of ``ingress_valid`` from the slow SPEF
 and runs the SS ``func`` check on it, which must fail:
@@ -165,18 +168,129 @@ and runs the SS ``func`` check on it, which must fail:
    FAIL 1 loaded nets without parasitics and 0 in part from .../handoff/bad/net_removed.spef: ingress_valid
    PASS -f .../signoff/checks/handoff.mk check-handoff-views-SS-func ... fails on the bad input
 
-Misses and proposed changes
----------------------------
+Misses and what was changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The shift-mode SDC is missing from ``make handoff``. We propose that the hand-off target run
-  the hand-off script once more in the slow corner with the shift constraints (less
-  ``set_driving_cell``) and a mode setting, so that it writes ``kse_shift.sdc`` beside
-  ``kse.sdc``. The functional file could then be named ``kse_func.sdc``, with
-  ``HANDOFF_SDC_func`` changed to match.
-* The shift constraints, loaded as they are in OpenSTA, leave 16,851 endpoints unconstrained.
-  The hand-off shift SDC should hold the scan flops' select pins at 1 rather than the
-  ``scan_en`` port, or the integration notes must tell the chip how to time the mode.
+* The shift-mode SDC was missing from ``make handoff``. The hand-off target now runs the
+  hand-off script once more in the slow corner with the shift constraints (less
+  ``set_driving_cell``) and ``MODE=shift``, and writes ``kse_shift.sdc`` beside the functional
+  file, which is now named ``kse_func.sdc`` (``HANDOFF_SDC_func`` matches).
+* The shift constraints, loaded as they are in OpenSTA, left 16,851 endpoints unconstrained.
+  That session now lifts the case analysis from ``scan_en`` and holds the scan flops' select
+  pins at 1 instead, so the written ``kse_shift.sdc`` leaves ``scan_en`` free. The integration
+  notes tell the chip to do the same in constraints of its own.
 * The timing model covers the functional mode only, which the integration notes state.
 
 Not run: the timing model was not timed in a chip context, the GDS and the abstract were not
 placed in a chip, and no view was checked against the sign-off's own parasitics.
+
+handoff-2: release-5
+--------------------
+
+``make check-handoff-views`` ran as a step of release-5 on that build's views. The four runs
+at SS and TT passed in both modes, with every endpoint of the new ``kse_shift.sdc``
+constrained. The check stopped at FF: the release run was killed while the FF ``func`` session
+read the kit's Liberty, after the disk had filled earlier in the run and the shell that ran it
+was restarted. The FF runs, the bad case and the target's closing line never ran, and the
+layout of release-5 was replaced (closure-3), so its figures are not carried forward.
+
+handoff-3: release-6
+--------------------
+
+``make check-handoff-views`` is a step of release-6, ``make signoff`` on a clean checkout of
+commit a022569. So that the release could be recorded while the idle-power check still ran, it
+also ran beside ``make signoff`` on the same build, with its own output folder, and loaded that
+build's views (``build/kse/handoff/``) with the load order of
+handoff-1, ``kse_func.sdc`` for ``func`` and ``kse_shift.sdc`` for ``shift``. ``make handoff``
+wrote every view, and the shift file again from a slow-corner session of its own:
+
+.. code-block:: text
+
+   Shift constraints: case analysis on 15992 scan flop enables
+
+Every view loaded at every corner and mode. The only warnings were 30 STA-1212 from the kit's
+Liberty files. The netlist linked 95,830 instances and 693 ports, matching the abstract and the
+model; every loaded net was annotated (37 drivers without parasitics, none with a load); no
+endpoint was unconstrained:
+
+.. code-block:: text
+
+   FIGURE clock_arrival_ps_core_clk_SS_func 203.5 272.0
+   FIGURE setup_slack_ps_SS_func 66.3
+   FIGURE hold_slack_ps_SS_func 11.2
+   INFO worst hold path: ingress_data[253] to u_ingress.l0_data[253]$_DFF_P_/D
+   FIGURE setup_slack_ps_FF_func 278.7
+   FIGURE hold_slack_ps_FF_func 8.6
+   INFO worst hold path: ingress_data[152] to u_ingress.l0_data[152]$_DFF_P_/D
+   PASS hand-off views at every corner and mode
+
+The bad case, which drops the net of ``ingress_valid`` from the slow SPEF, failed as it must:
+
+.. code-block:: text
+
+   FAIL 1 loaded nets without parasitics and 0 in part from .../bad/net_removed.spef: ingress_valid
+
+What the views hold, read from the files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - release-6
+   * - ``kse.lef``
+     - equal to release-5's, a BLOCK of 155.466 x 217.620 um
+   * - ``kse_slow.lib``
+     - ``minimum_period`` 907.1 ps on ``core_clk`` and 746.5 ps on ``os_clk``, clock-tree
+       arcs 214.2 to 259.0 ps on ``core_clk`` at a zero-slew rising edge
+   * - ``kse_slow.spef``, ``kse_typical.spef``, ``kse_fast.spef``
+     - 96,727 ``*D_NET`` entries each, 129.73 pF of wire capacitance in each (the totals
+       summed for this record), 9.5% above the sign-off's 118.47 pF
+       (``wire_capacitance_SS_pf``)
+
+The views against the sign-off of release-6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Corner, mode
+     - Setup, sign-off
+     - Hold, sign-off
+     - Hand-off views
+   * - SS ``func``
+     - +77.2 ps
+     - +24.0 ps
+     - +66.3 ps setup, +11.2 ps hold
+   * - SS ``shift``
+     - +537.6 ps
+     - +24.0 ps
+     - +535.2 ps, +11.2 ps
+   * - TT ``func``
+     - +216.7 ps
+     - +16.0 ps
+     - +223.0 ps, +11.4 ps
+   * - TT ``shift``
+     - +686.5 ps
+     - +16.0 ps
+     - +685.0 ps, +11.4 ps
+   * - FF ``func``
+     - +275.8 ps
+     - +10.0 ps
+     - +278.7 ps, +8.6 ps
+   * - FF ``shift``
+     - +766.0 ps
+     - +10.0 ps
+     - +764.7 ps, +8.6 ps
+
+The sign-off's figures are ``setup_slack_func_SS_ns`` and the like in release-6's
+``report.json``. The flow's final report of the ECO run, which times the router's extraction
+that the hand-off SPEF carries, read +66.3 ps at SS, and the views read the same +66.3 ps. The
+sign-off's worst hold path at every corner lies inside the block (at FF
+``u_event_cdc.input_data[32]`` into the scan input of ``u_event_cdc.memory[6][54]``), while on
+the views, whose SDC gives the inputs an ideal edge, an ``ingress_data`` port is the worst hold
+path at every corner.
+
+Not run: as before, the timing model was not timed in a chip context, the GDS and the
+abstract were not placed in a chip, and no view was checked against the sign-off's own
+parasitics.

@@ -136,3 +136,18 @@ What was not checked
 - The check was run again with the two runs' activities swapped, as its bad case does, and failed
   at 678.52%. The ``check-idle-power-bad`` target itself was not run, since in a fresh build folder
   it builds the netlist bench first.
+
+On release-6 (commit a022569) the check gave 3.2634 against 22.8455 mW, 14.28%, PASS, a margin
+of 0.163 mW:
+
+.. code-block:: text
+
+   INFO core_clk tree before the gates (57 cells), idle 0.3391 + 0.6217 (29.4%), workload 0.3391 + 0.6217 (4.2%)
+   INFO core_clk SRAM clock drivers (12 cells), idle 0.0710 + 0.1750 (7.5%), workload 0.0710 + 0.1750 (1.1%)
+   INFO core_clk ungated registers (1306 cells), idle 1.6521 + 0.0006 (50.6%), workload 1.6920 + 0.0475 (7.6%)
+   INFO os_clk ungated registers (92 cells), idle 0.0883 + 0.0001 (2.7%), workload 0.1132 + 0.0191 (0.6%)
+   INFO leakage of every standard cell, idle 0.0643 (2.0%), workload 0.0578 (0.3%)
+   PASS idle standard-cell power 14.28% of the workload's (at most 15%)
+
+The tree before the gates has 57 cells against release-4's 70, and the idle figure fell from
+3.39 to 3.26 mW; which of the changes since release-4 gave that was not examined.
