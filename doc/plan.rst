@@ -732,7 +732,8 @@ second review, not in padding. The shadow's 2,048 valid and cancel-sent flops wi
 decoders and read multiplexers take 25,000 cells, the due store and the four-write lane
 queue take most of the cancel queue, the eight-message egress queue takes 7,600 and the eight
 compile registers most of the compiler. We therefore correct the planned size to about
-85,000 cells. The specification's locked planned size of 100,000 cells admits this.
+85,000 cells. The locked ``cells`` figure of 100,000 bounds the size check (at most 1.5 times
+it after synthesis) and is not the planned size, which stays at about 85,000.
 
 The outline follows from the area of the netlist that placement starts from by script, at 52%
 starting utilization and 1.4:1. Every flop is counted as its scan twin, since the scan swap
