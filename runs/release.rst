@@ -341,3 +341,23 @@ bad case, writing to a folder of their own:
 On the hand-off views the functional mode gave setup +66.3 ps at SS (the router's extraction,
 as the flow's final report), +223.0 at TT and +278.7 at FF, and hold +11.2, +11.4 and +8.6 ps;
 the shift mode gave setup +535.2, +685.0 and +764.7 ps.
+
+``make signoff`` itself then ran the same steps and gave the same figures: idle power 14.28%
+(3.2634 against 22.8455 mW, PASS), RC correlation 67.72% (FAIL), stage guard 10.85 ps (PASS),
+the hand-off views at every corner and mode (PASS), the proof (PASS) and the five watched
+mutants, each failing as it must. Every bad case failed as it must. The target ended:
+
+.. code-block:: text
+
+   FAIL own checks: check-rc-correlation
+   step failed: own-checks
+   make: *** [Makefile:51: signoff] Error 1
+
+It took 126 minutes. ``signoff run signoff/kse.toml --release`` on the same build gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` on a clean clone of commit ff457a8, documents after the release) passed 7 steps
+and failed none, in 14 minutes.
