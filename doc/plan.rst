@@ -317,7 +317,9 @@ Clocks
 ------
 
 * The core_clk root sits at the die centre. The tree target is 350 ps insertion and 80 ps
-  skew. The SRAM clock pins hang on the register tree, not on a tree of their own.
+  skew. Each SRAM clock pin has its own gate, which the tree script puts in the place of a
+  leaf cell, so the macros are clocked at the registers' level and not on a tree of their
+  own.
 * The ``os_clk`` domain holds only the event input register, the FIFO entries and write
   pointer, and their synchronizers, on a small tree at the north edge centre.
 * Every crossing goes through ``kse_sync`` (two flops) or through the Gray pointers of the
@@ -359,48 +361,172 @@ that flag and for ``os_side_reset`` to end, and ``ingress_ready`` waits for
 Clock gating
 ------------
 
-Large groups are gated near the root, one ``kse_clock_gate`` each:
+Every register group that loads only on an event sits behind a ``kse_clock_gate``, and so
+does every SRAM clock pin. A gate's enable is a signal that the design already has for the
+group's load, or an OR of registers that covers every cycle in which the group can load.
+Every gate's test enable is ``scan_en``, and a synchronous reset of a gated group is part of
+its enable, so every gated group gets its reset edge.
 
-* each descriptor stage, L1 to L4;
-* the lookup registers;
-* the compile registers and walk;
-* the window;
-* the shadow lanes;
-* each sweep context;
-* the cancel queue;
-* the egress queue.
+A gate of more than 64 registers is placed beside the clock root by the tree script, so that
+its whole group hangs below it and the tree up to the gates stays small. Such a gate sees its
+clock well before a leaf register launches its enable, and its enable must come from registers
+with at most a few levels of logic (section Gate enables). A smaller gate stays beside its
+group as a leaf gate, and its clock comes late enough for an enable from deeper logic.
 
-Each enable comes straight from a register computed a cycle ahead, because a gate near the
-root sees its clock about 350 ps before a leaf launches the enable. A stage's enable is
-high when a message enters or leaves it, so its valid bit still clears. The synchronized
-reset forces every enable register to 1, so every gated group gets its reset edge.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 36 10 12
 
-The ingress register has no earlier enable than the port's own valid. It sits behind a
-leaf-level gate whose enable is (``ingress_valid`` and ``ingress_ready``) or
-``protocol_reset``. The gate's late clock leaves room for the 390 ps input delay. The event
-input register has a leaf gate from ``event_valid`` in the same way, and each FIFO entry is
-gated by its registered write enable.
+   * - Gate
+     - Group
+     - Enable
+     - Flops
+     - Place
+   * - descriptor ``g_stage[1..4]``
+     - stages L1 to L4
+     - registered, a cycle ahead
+     - 256 each
+     - root
+   * - lookup ``u_l1_gate`` to ``u_l4_gate``
+     - read addresses, read data, AND terms, verdict
+     - registered, a cycle ahead
+     - 8 to 449
+     - root, L4 leaf
+   * - compiler ``u_install_gate``, ``u_request_gate``
+     - compile registers, sweep request
+     - L0 INSTALL enable, registered request enable
+     - 1,488, 156
+     - root
+   * - compiler ``u_table_gate``
+     - slot table (active, compiling, sweeping)
+     - ``core_reset``, L0 INSTALL or RELEASE valid, sweep request or SWEEP_DONE valid, any
+       register compiling
+     - 192
+     - root
+   * - compiler ``u_walk_gate``
+     - compile counts, row walk
+     - ``core_reset``, L0 INSTALL valid, any register compiling
+     - 63
+     - leaf
+   * - sweep ``u_scope_gate``
+     - start scope and context
+     - ``check_start``
+     - 155
+     - root
+   * - context ``u_scope_gate``, ``u_walk_gate``
+     - lane scopes, walk counts
+     - registered, a cycle ahead
+     - 594, 43
+     - root, leaf
+   * - window ``u_array_gate``
+     - entry keys, marks
+     - registered, a cycle ahead
+     - 1,984
+     - root
+   * - window ``u_staging_gate``
+     - push stage
+     - ``window_push`` (a register)
+     - 55
+     - leaf
+   * - window ``u_track_gate``
+     - occupancy, check flags
+     - ``protocol_reset``, staging valid, ``records_pending``, ``check_start``
+     - 64
+     - leaf
+   * - events ``u_word_gate``
+     - current event word
+     - FIFO read valid
+     - 63
+     - leaf
+   * - shadow ``u_state_gate``, ``u_read_gate``, ``u_command_gate``
+     - valid and cancel-sent flops, lane reads, commands
+     - registered, ``records_pending``
+     - 2,048, 320, 291
+     - root
+   * - cancel queue ``g_lane_input[0..3]``
+     - lane input registers
+     - the lane's ``lane_cancel``
+     - 48 each
+     - leaf
+   * - cancel queue ``g_due_input[0..2]``
+     - due input registers
+     - the record's ``due_cancel_valid``
+     - 48 each
+     - leaf
+   * - cancel queue ``u_lane_gate``, ``u_due_gate``
+     - lane queue, due store
+     - registered, a cycle ahead
+     - 768, 1,536
+     - root
+   * - cancel queue ``u_output_gate``
+     - cancel word, SWEEP_DONE slot
+     - ``send``
+     - 70
+     - root
+   * - cancel queue ``u_done_gate``
+     - SWEEP_DONE counts
+     - ``protocol_reset``, any context end, any SWEEP_DONE pending
+     - 36
+     - leaf
+   * - egress ``u_fifo_gate``, ``u_head_gate``
+     - egress queue, L5 register
+     - registered, a cycle ahead
+     - 1,903, 264
+     - root
+   * - ingress ``u_l0_gate``
+     - L0 register
+     - (``ingress_valid`` and ``ingress_ready``) or ``protocol_reset``
+     - 256
+     - root
+   * - event crossing ``u_input_gate``
+     - event input register (``os_clk``)
+     - ``event_valid`` and ``event_ready``
+     - 64
+     - leaf
+   * - event crossing ``g_entry[0..7]``
+     - one FIFO entry each (``os_clk``)
+     - registered write select, a cycle ahead
+     - 64 each
+     - leaf
+   * - table ``u_read_gate``, ``u_write_gate``
+     - one SRAM clock pin each
+     - the table's read enable, ``table_write_enable``
+     - pin
+     - leaf
+   * - bank ``g_bank_gate[0..3]``
+     - one SRAM clock pin each
+     - the bank's chip enable
+     - pin
+     - leaf
 
-Every gate's test enable is ``scan_en``.
+The flop counts are those of the synthesized netlist. An SRAM's gate stands where the tree
+would have put a leaf cell for the pin, so the macro is clocked at the registers' level. The
+kit's models show that the gated pins read or write only when their own enable is high, so
+gating changes no access, and the macros' timing views have no check that a gated clock
+breaks.
 
-The frozen RTL differs from this on the ``os_clk`` side. One gate, enabled by the registered
-accept, clocks all eight FIFO entries, and the event input register is loaded through an
-enable with no gate of its own. The ``os_clk`` side took 7% of the idle standard-cell power on
-release-4 (run idle-power-1).
+The ingress register has no earlier enable than the port's own handshake, so its gate takes
+``ingress_valid`` and ``ingress_ready``. With 256 flops the gate stands at the root. The port's
+valid arrives 390 ps after the mean clock arrival at the port registers, about 300 ps, and the
+root gate captures at about 40 ps in the next cycle, less setup and uncertainty. That leaves
+about 250 ps for the input buffer, the AND and the 78 um from the west edge to the centre,
+which release 1.0 met.
 
 Power
 =====
 
 Idle is links up, clocks running, no orders and no sweep. The specification's limit for
-standard-cell power there is 15% of the workload's. At idle the tables are not read, the
-banks are not accessed, and every large group is gated. What still toggles is the clock
-tree up to the gates and the ungated flops (synchronizers, enable registers, stage valid
-bits, ready, credit and status registers), about 150 of about 15,000 flops.
+standard-cell power there is 15% of the workload's, and release 1.1 aims at 10% without
+raising the workload's standard-cell power. At idle the tables are not read, the banks are
+not accessed, and every gate of the section Clock gating holds. What still toggles is the
+clock tree up to the gates, the gates' own clock pins, and the flops that no gate covers:
+270 on core_clk and 35 on ``os_clk`` in the synthesized netlist, out of about 16,000. They
+are the synchronizers, the gates' enable registers, valid bits, pointers and counts, and the
+credit and status registers, each of which can change in any cycle.
 
-The final layout has far more ungated flops than that estimate: 1,306 on ``core_clk`` and 92
-on ``os_clk`` on release-4, which take about half of the idle standard-cell power, against a
-third for the tree up to the gates. The margin to 15% there was 0.060 mW
-(run idle-power-1).
+Release 1.0 gated fewer groups. Its layout had 1,306 ungated core_clk flops and 92 on
+``os_clk``, which took half of the idle standard-cell power, and its twelve SRAM clock pins
+toggled every cycle (run idle-power-1 and release-6).
 
 The grid has these layers:
 
@@ -544,15 +670,82 @@ SRAM paths
   density, that is a strip of 3.1 um along a table's 33.6 um pin edge and 1.3 um along a
   bank's 42 um edge, which the 16 um and 14 um channels hold beside their logic.
 
-Root-gate enables
------------------
+Gate enables
+------------
 
-An enable register at a leaf launches with up to 350 ps of insertion, and the gate at the
-root captures with close to none. From the 969.7 ps period we take the 350 ps insertion,
-30 ps of uncertainty, 70 ps of clock to output and about 40 ps of gate setup, which leaves
-about 480 ps for the enable's wire and buffers. This is why every root-level enable comes
-straight from a register, and why the insertion limit of 350 ps is also a limit on the
-enables.
+A gate's enable must settle before the gate's clock rises, less the gate's setup of about
+40 ps. The launching register's clock comes from the same tree, so the time left for the
+enable's logic and wire depends on where the gate stands.
+
+* **Root gate.** The enable register at a leaf launches with up to 350 ps of insertion,
+  and the gate beside the root sees its clock about 40 ps after the port. From the
+  969.7 ps period we take 350 - 40 = 310 ps of clock difference, 30 ps of uncertainty,
+  70 ps of clock to output and 40 ps of setup, which leaves about 520 ps. This is why a
+  root gate's enable comes from registers through at most a few levels of logic, and why
+  the insertion limit of 350 ps is also a limit on the enables.
+* **Leaf gate.** The gate stands beside its group and sees its clock one gate delay and
+  one buffer level before its registers, about 60 ps. The launching register can be
+  anywhere on the tree, at most the skew limit of 80 ps later. That leaves
+  969.7 - 60 - 80 - 30 - 70 - 40, about 690 ps.
+* **Event port.** The event input register's leaf gate takes ``event_valid`` 640 ps
+  after the ``os_clk`` edge, which leaves 1280 - 640 - 30 - 40 - 60, about 510 ps for
+  the port's buffer, the AND with ``event_ready`` and the wire.
+
+The new gates of release 1.1 and their enables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 12 18
+
+   * - Gate
+     - Enable logic
+     - Budget (ps)
+     - Estimate (ps)
+   * - compiler ``u_table_gate`` (root)
+     - OR of eight registers and ``core_reset``
+     - 520
+     - 60
+   * - sweep ``u_scope_gate`` (root)
+     - start state, request valid and the contexts' busy flags, three levels
+     - 520
+     - 80
+   * - cancel queue ``u_output_gate`` (root)
+     - ``send``: credits, queue counts and the SWEEP_DONE counts, four to six levels
+     - 520
+     - 200
+   * - compiler ``u_walk_gate``, cancel queue ``u_done_gate``, window ``u_track_gate``
+     - OR of registers, ``check_start``
+     - 690
+     - 60 to 100
+   * - window ``u_staging_gate``, events ``u_word_gate``
+     - a register, the FIFO's pointer compare
+     - 690
+     - 20 to 80
+   * - cancel queue ``g_lane_input`` (4)
+     - the lane's scope match against every context (firm, trader, 128:1 group bit, side)
+     - 690
+     - 350
+   * - cancel queue ``g_due_input`` (3)
+     - the event record's order logic against the window head and bank reservations
+     - 690
+     - 400
+   * - table read and write gates (8), bank gates (4)
+     - L0 valid and the trader bit, compiling flags, the bank's grant or write
+     - 690
+     - 40 to 150
+   * - event crossing ``u_input_gate``
+     - ``event_valid`` and ``event_ready``
+     - 510
+     - 60
+   * - event crossing ``g_entry`` (8)
+     - registered write select
+     - 690
+     - 20
+
+The estimates are for the enables as they are written, before placement. The deepest are
+the lane and due inputs, which are leaf gates for that reason and keep about 300 ps. A
+group that would need a root gate for a deeper enable would first get its enable
+registered a cycle ahead, as the release 1.0 groups have.
 
 Channels
 --------
