@@ -21,22 +21,26 @@ Every figure names the run that made it and the report that holds it:
   checks on the sign-off's parasitics. Its figures come from the sign-off's ``report.json``
   (named by key below), from the FIGURE lines of the own checks and from the log of ``make
   signoff``.
-* The **hand-off check** of release-6 (handoff-3 in the run records) is ``make
-  check-handoff-views``, which loads the hand-off views as the chip loads them. It ran on the
-  release-6 build beside the later steps of ``make signoff``, with the same views (see What was
+* **handoff-4** is ``make handoff`` on release-6's final layout with the hand-off SPEF
+  extracted by OpenROAD, followed by the hand-off check, ``make check-handoff-views``, which
+  loads the views as the chip loads them. The hand-off views and their figures below are
+  handoff-4's. Release-6's own views carried the router's extraction, and their hand-off check
+  (handoff-3 in the run records) ran beside the later steps of ``make signoff`` (see What was
   run).
 
-Figures that rest on the SRAMs' typical-only timing view, or on the power of 4 mW per SRAM,
+Figures that rest on the SRAMs' typical-only timing view, or on their power (see SRAM power),
 are marked *estimate*.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views into ``build/kse/handoff/`` from the final layout (the ECO
-run's database). Each corner is written in a session that loads that corner alone, because a
-session with several corners puts the slow clock-to-output into every view. The constraints
-that the views are written from leave out ``set_driving_cell``, since the timing model would
-otherwise count the driver of each input into every arc.
+run's database). Each corner is written in sessions that load that corner alone, because a
+session with several corners puts the slow clock-to-output into every view. OpenROAD first
+extracts the corner's SPEF from the final DEF, and the router then writes the corner's timing
+model from that SPEF. The constraints that the views are written from leave out
+``set_driving_cell``, since the timing model would otherwise count the driver of each input
+into every arc.
 
 .. list-table::
    :header-rows: 1
@@ -71,16 +75,17 @@ otherwise count the driver of each input into every arc.
        period. It has no OCV derate, which the chip applies, no power data and no shift
        mode. The SRAMs' timing at every corner is their typical view with a 10% derate,
        so the minimum period is an estimate (no port arc passes through an SRAM). At SS it
-       gives ``core_clk`` 907.1 ps and ``os_clk`` 746.5 ps (release-6,
+       gives ``core_clk`` 896.4 ps and ``os_clk`` 730.5 ps (handoff-4,
        ``minimum_period`` arcs of ``kse_slow.lib``).
    * - Parasitics
      - ``kse_slow.spef``, ``kse_typical.spef``, ``kse_fast.spef``
      - SS, TT, FF
-     - The router's extraction with the platform's rules, coupling included. The rules
-       have one RC corner, so the three files are equal. They carry 129.7 pF of wire
-       capacitance, 9.5% more than the sign-off's extraction (118.5 pF,
-       ``wire_capacitance_SS_pf``, release-6), so timing on them reads a few ps
-       pessimistic.
+     - OpenROAD's extraction of the final DEF with the platform's rules, coupling included,
+       and the RC set's via resistances, which is how the sign-off extracts. The rules have
+       one RC corner, so the three files are equal. They carry 118.47 pF of wire
+       capacitance, the sign-off's figure (``wire_capacitance_SS_pf``, release-6), and past
+       the date in the header each equals the sign-off's SPEF of its corner (handoff-4). The
+       router's extraction, which release-6's own views carried, read 129.73 pF.
    * - Constraints
      - ``kse_func.sdc``, ``kse_shift.sdc``
      - ``func``, ``shift``
@@ -97,9 +102,9 @@ The hand-off check loads each corner and mode in a fresh session: the abstract w
 technology, cell and SRAM LEF, the timing model with the kit's Liberty of that corner, and then
 the netlist with the mode's SDC and the corner's SPEF. It fails on a loaded net without
 parasitics, on an unconstrained endpoint, or where the timing model's pins, the abstract's and
-the netlist's ports disagree. On release-6 every view loaded at every corner and mode, with no
+the netlist's ports disagree. On handoff-4 every view loaded at every corner and mode, with no
 warning of its own (30 STA-1212 warnings come from the kit's Liberty), every loaded net was
-annotated (37 drivers without parasitics, none with a load), and no endpoint was unconstrained.
+annotated (38 drivers without parasitics, none with a load), and no endpoint was unconstrained.
 
 .. list-table::
    :header-rows: 1
@@ -111,47 +116,51 @@ annotated (37 drivers without parasitics, none with a load), and no endpoint was
      - Setup, sign-off
      - Hold, sign-off
    * - SS, ``func``
-     - +66.3 ps
-     - +11.2 ps
+     - +77.1 ps
+     - +10.2 ps
      - +77.2 ps
      - +24.0 ps
    * - SS, ``shift``
-     - +535.2 ps
-     - +11.2 ps
+     - +537.6 ps
+     - +10.2 ps
      - +537.6 ps
      - +24.0 ps
    * - TT, ``func``
-     - +223.0 ps
-     - +11.4 ps
+     - +223.6 ps
+     - +11.1 ps
      - +216.7 ps
      - +16.0 ps
    * - TT, ``shift``
-     - +685.0 ps
-     - +11.4 ps
+     - +686.5 ps
+     - +11.1 ps
      - +686.5 ps
      - +16.0 ps
    * - FF, ``func``
-     - +278.7 ps
-     - +8.6 ps
+     - +279.0 ps
+     - +9.1 ps
      - +275.8 ps
      - +10.0 ps
    * - FF, ``shift``
-     - +764.7 ps
-     - +8.6 ps
+     - +766.0 ps
+     - +9.1 ps
      - +766.0 ps
      - +10.0 ps
 
-The sign-off's figures are release-6's, with the sign-off's extraction and a BUFx4 driving
-every input (``setup_slack_func_SS_ns`` and the like). The setup figures include paths into and
-out of the SRAMs and are estimates. The flow's own final report of the ECO run, which times the
-extraction that the hand-off SPEF carries, read +66.3 ps at SS (``6_finish.rpt`` of release-6),
-and setup on the hand-off views at SS is the same +66.3 ps.
+The views' figures are handoff-4's (``setup_slack_ps_SS_func`` and the like). The sign-off's
+figures are release-6's, with the sign-off's extraction and a BUFx4 driving every input
+(``setup_slack_func_SS_ns`` and the like). The setup figures include paths into and out of the
+SRAMs and are estimates. The views carry the sign-off's parasitics, so setup on them is within
+0.1 ps of the sign-off's at SS and equal in ``shift``. At TT and FF the views' worst setup path
+in ``func`` starts at the input ``egress_ready``, which they give an ideal edge, and they read
+6.9 and 3.2 ps above the sign-off. The flow's own final report of the ECO run times the
+router's extraction and read +66.3 ps at SS (``6_finish.rpt`` of release-6), as did the views
+of release-6, which carried that extraction.
 
 With a BUFx4 on every input, the sign-off's worst hold paths on release-6 lie inside the block
 at every corner (at FF ``u_event_cdc.input_data[32]`` into the scan input of
 ``u_event_cdc.memory[6][54]``, +10.0 ps). The hand-off SDC gives the inputs an ideal edge, so on
 the views the worst hold path is an ``ingress_data`` port into its L0 register at every corner
-(``ingress_data[152]`` at FF, +8.6 ps). The chip's own driver and wire on the ingress port add
+(``ingress_data[253]`` at FF, +9.1 ps). The chip's own driver and wire on the ingress port add
 to that margin.
 
 Abstract
@@ -306,19 +315,19 @@ each clock pin, so a chip-level timer reads it from the model.
      - 54.1 ps
      - release-6, sign-off (``clock_arrival_os_clk_func_*_ns``)
    * - ``core_clk`` on the hand-off views, earliest early to latest late arrival
-     - 203.5 to 272.0 ps
-     - 150.7 to 206.8 ps
-     - 119.8 to 170.8 ps
-     - hand-off check of release-6 (``clock_arrival_ps_core_clk_*_func``), no driver, 5% OCV
+     - 205.5 to 274.5 ps
+     - 151.6 to 209.2 ps
+     - 120.8 to 173.0 ps
+     - handoff-4, hand-off check (``clock_arrival_ps_core_clk_*_func``), no driver, 5% OCV
    * - ``os_clk``, the same
-     - 51.7 to 81.7 ps
-     - 39.5 to 60.0 ps
-     - 32.5 to 48.3 ps
-     - hand-off check of release-6 (``clock_arrival_ps_os_clk_*_func``)
+     - 51.9 to 81.1 ps
+     - 39.7 to 59.6 ps
+     - 32.7 to 48.0 ps
+     - handoff-4, hand-off check (``clock_arrival_ps_os_clk_*_func``)
 
 The figures are the same in both modes, because ``scan_en`` changes no clock path. With a
-rising edge of zero slew at the port, the timing model's clock-tree arcs give 214.2 to 259.0 ps
-for ``core_clk`` and 54.5 to 77.8 ps for ``os_clk`` at SS (release-6, ``kse_slow.lib``), before
+rising edge of zero slew at the port, the timing model's clock-tree arcs give 216.3 to 261.4 ps
+for ``core_clk`` and 54.6 to 77.2 ps for ``os_clk`` at SS (handoff-4, ``kse_slow.lib``), before
 the chip's OCV. The latest ``core_clk`` pin is an SRAM clock pin (shadow bank 1 at SS and TT,
 shadow bank 0 at FF), so the insertion rests in part on the SRAMs' typical view. The own check
 drives the port with a BUFx4, which the hand-off SDC leaves out, so a chip that drives
@@ -455,7 +464,7 @@ Power
    * - Workload, whole block, TT
      - 89.0 mW (*estimate*)
      - release-6, sign-off power on the bench workload (``power_mw``)
-   * - of which in the eight SRAMs
+   * - of which in the eight SRAMs, counted twice (see SRAM power)
      - 66.4 mW (*estimate*)
      - release-6, sign-off (``macro_power_mw``)
    * - Standard cells, workload
@@ -467,16 +476,83 @@ Power
    * - Standard cells, idle (links up, no orders, no sweep)
      - 3.26 mW, 14.28% of the workload's 22.85 mW
      - release-6, own idle-power check (``idle_cell_power_mw``, ``idle_power_ratio_pct``)
-   * - Leakage
-     - 1.09 mW
-     - release-6, sign-off (``leakage_power_mw``)
+   * - Leakage, whole block
+     - 1.09 mW, of which 1.03 mW in the SRAMs' models
+     - release-6, sign-off (``leakage_power_mw``, ``power/instances.tsv``)
 
-The chip's four instances draw about 356 mW under the workload. The requirement holds the
-standard cells' idle power to 15% of their workload power. Our idle-power check measures it
-on the final netlist and splits it into the clock tree before and behind the gates, the
-ungated and gated registers and the other logic. On release-6 the 1,306 ungated core registers
-took 50.6% of the idle standard-cell power and the core tree before the gates 29.4%, and the
-margin to 15% was 0.16 mW. The SRAMs' idle power is not measured.
+The chip's four instances draw about 356 mW under the workload, with the SRAMs counted twice.
+The requirement holds the standard cells' idle power to 15% of their workload power. Our
+idle-power check measures it on the final netlist and splits it into the clock tree before and
+behind the gates, the ungated and gated registers and the other logic. On release-6 the 1,306
+ungated core registers took 50.6% of the idle standard-cell power and the core tree before the
+gates 29.4%, and the margin to 15% was 0.16 mW. The SRAMs' idle power is not measured.
+
+SRAM power
+----------
+
+The sign-off counts the power of each SRAM twice. It takes the power that the SRAM's own
+Liberty model gives under the workload's activity, and then adds the 4 mW of the sign-off
+configuration (``macro_mw`` of each SRAM type in ``[power]``), which it adds to every instance
+of the macro rather than putting in place of the model. The specification means 4 mW as the
+whole power of an SRAM accessed every cycle, so the SRAMs carry about twice the power that it
+assumes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 10 14
+
+   * - Instances
+     - Model, internal
+     - Model, leakage
+     - Model, total
+     - Added
+     - Counted
+   * - ``u_lookup.u_firm_table``, ``u_group_table``, ``u_trader_table_low`` and
+       ``u_trader_table_high`` (fakeregfile_128x64), each
+     - 5.547 to 5.549 mW
+     - 0.129 mW
+     - 5.677 to 5.679 mW
+     - 4.0 mW
+     - 9.677 to 9.679 mW
+   * - ``u_shadow.u_ram.u_shadow_bank0`` to ``u_shadow_bank3`` (fakeram_256x64), each
+     - 2.779 mW
+     - 0.129 mW
+     - 2.909 to 2.911 mW
+     - 4.0 mW
+     - 6.909 to 6.911 mW
+   * - All eight
+     - 33.31 mW
+     - 1.03 mW
+     - 34.35 mW
+     - 32.0 mW
+     - 66.35 mW
+
+The model figures are release-6's, from the sign-off power step's report of each instance
+(``power/instances.tsv``), and the model total includes at most 3.4 uW of switching power on
+an SRAM's outputs. The added 4 mW is the sign-off configuration's. Their sum is exactly the
+sign-off's ``macro_power_mw`` of release-6 (66.35 mW).
+
+Nearly all of a model's power is clock energy. The kit's models charge 1.345 pJ at every rising
+and every falling edge of each clock pin, whether or not the SRAM is accessed, and the workload
+toggles every SRAM clock pin at the full core clock rate (the power step's activity). That gives
+2.77 mW for each clock pin, one on a shadow bank and two (read and write) on a table. The rest
+is the models' leakage of 128.9 uW each and a few microwatts on the other pins.
+
+The block's other figures include the doubled SRAM power in the same way:
+
+* The 89.0 mW of the whole block (``power_mw``) is 22.66 mW of standard cells, 34.35 mW of the
+  SRAM models and 32.0 mW added. The sign-off's internal power (48.15 mW) holds the models'
+  33.31 mW, and its leakage (1.09 mW) the models' 1.03 mW.
+* The static drop was computed with the doubled SRAM current. The drop step gives every instance
+  the power of the power step, 89.01 mW in all, with 9.68 mW on each table and 6.91 mW on each
+  shadow bank (release-6, ``ir/VDD.tcl`` and ``ir/VSS.tcl``, and ``Total power : 8.90e-02 W`` in
+  both drop logs). The worst drop of both rails lies at a table, the instances that draw the
+  most.
+
+Counted once, with either the models alone or 4 mW alone, the block would draw 57.0 or 54.7 mW.
+These are sums from the same report, not runs. The drop was not run again with a single count,
+so how far the 1.36% and 1.39% would fall is not known. The figures as signed off are on the
+safe side of the specification's 4 mW for each SRAM.
 
 Static IR drop
 --------------
@@ -506,8 +582,8 @@ The sign-off states the drop as a share of 0.70 V, the supply of the typical cor
 it computes the power, so 2% is 14.0 mV there. At the slow corner's 0.63 V the same 2% is 12.6
 mV, and the chip's grid then has 3.1 mV on VDD and 2.8 mV on VSS. The block takes its measured
 drop as its share, and the chip's budget at each instance is the rest. The drop rests on the
-workload's power, with the SRAMs at 4 mW each in the sign-off configuration, so it is an
-estimate.
+workload's power, with each SRAM at its model's power plus 4 mW (see SRAM power), so it is
+an estimate and a pessimistic one.
 
 Flow hand-off
 =============
@@ -576,6 +652,11 @@ What was run
   beside ``make signoff`` on the same build and the same sign-off parasitics. The RC
   correlation failed (67.72%), every other one passed, and each bad case failed as it must.
 * ``signoff run --release`` on the same build gave ``SIGNOFF PASS kse: 29 passed``.
+* handoff-4: ``make handoff`` on a copy of release-6's final layout and kit set-up, with make
+  kept from rebuilding the layout, then ``make check-handoff-views`` and ``make
+  check-handoff-views-bad``. Every corner and mode passed, and the bad case failed as it must.
+  The sign-off was not run again, since it extracts the layout itself and reads no hand-off
+  view.
 
 Not run: no chip-level placement, routing, grid or timing with the block, no timing through
 the Liberty model in a chip context, no check of the GDS merge at a chip, and no power or
@@ -588,16 +669,17 @@ Open items
   no layout measured so far has met it. Release-6 put 67.72% of them within 10%
   (``rc_within_10pct_share``). Most misses come from each net's coupling to its neighbours, which no value per layer
   and micron can follow, so the RC set handed on does not meet its target.
-* **Hand-off parasitics.** The SPEF in the hand-off is the router's extraction, 9.5% above the
-  sign-off's in wire capacitance (129.7 against 118.5 pF, release-6), and carries one RC
+* **One RC corner.** The platform's extraction rules have a single corner, so the three
+  hand-off SPEF files are equal, as the sign-off's are, and the wires do not change with the
   corner.
 * **Hold at the ingress port with an ideal driver.** The worst hold path on the hand-off views
-  runs from an ``ingress_data`` port at every corner (+8.6 ps at FF on release-6), because the
+  runs from an ``ingress_data`` port at every corner (+9.1 ps at FF on handoff-4), because the
   hand-off SDC has no driving cell. With a BUFx4 the sign-off's worst hold paths of release-6
   lie inside the block (+10.0 ps at FF).
 * **SRAM figures are estimates.** The SRAMs have a typical view only, taken at every corner
-  with a 10% derate, and their power rests on the sign-off's per-SRAM figure. The sign-off
-  reports 66.4 mW in the SRAMs (release-6, ``macro_power_mw``), where eight SRAMs at
-  4 mW give 32 mW. Why was not examined.
+  with a 10% derate, and their power rests on their kit models and the sign-off's per-SRAM
+  figure. The sign-off reports 66.4 mW in the SRAMs (release-6, ``macro_power_mw``), where
+  eight SRAMs at 4 mW give 32 mW, because it adds the 4 mW to each model's own 2.9 or 5.7 mW
+  (see SRAM power). Power and the static drop are therefore pessimistic.
 * **SRAM cells empty in the GDS.** The kit's SRAMs have no layout, so the chip's merge must
   supply their cells or accept them empty.

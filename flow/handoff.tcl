@@ -37,9 +37,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/kse_$corner.spef
+# The corner's SPEF is extracted beforehand, in a session of its own on the final DEF.
 read_spef $::env(RESULTS_DIR)/kse_$corner.spef
 
 # TIMING MODEL

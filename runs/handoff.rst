@@ -1,4 +1,4 @@
-Hand-off views loaded as the chip loads them (handoff-1 to handoff-3)
+Hand-off views loaded as the chip loads them (handoff-1 to handoff-4)
 =====================================================================
 
 handoff-1: release-4
@@ -294,3 +294,154 @@ path at every corner.
 Not run: as before, the timing model was not timed in a chip context, the GDS and the
 abstract were not placed in a chip, and no view was checked against the sign-off's own
 parasitics.
+
+handoff-4: the hand-off SPEF from OpenROAD's extraction
+-------------------------------------------------------
+
+The hand-off SPEF of release-6 was the router's own extraction, made in the session that wrote
+the timing model. It read 129.73 pF of wire capacitance against the sign-off's 118.47 pF, 9.5%
+more, and setup on the views at SS came out at +66.3 ps against the sign-off's +77.2 ps
+(handoff-3). OpenROAD's extraction with the platform's rules, which the RC correlation already
+runs, gives the sign-off's capacitance.
+
+``make handoff`` now extracts each corner in an OpenROAD session of its own
+(``flow/handoff_extract.tcl``) on the final DEF, since OpenROAD can't read the router's
+database. The router then writes the corner's timing model in a second session, reading that
+SPEF with ``read_spef``. The abstract and both SDC files come from the router's slow and
+shift sessions as before, and the constraints still leave out ``set_driving_cell``.
+
+The technology LEF gives the cut layers no resistance. A first extraction without any had the
+sign-off's capacitance but 17,335 kohm of resistance summed over all nets, half of the
+sign-off's 35,281 kohm. The extraction session therefore first reads the via resistances of our
+RC set, which are the values that the sign-off gives the cuts.
+
+We ran ``make handoff`` on a copy of release-6's final layout (``build/kse/final/``) and kit
+set-up, in a build of its own, with ``-o`` on the GDS and the kit set-up so that make rebuilt
+nothing upstream. The flow scripts are those of commit a022569 with this change. The three
+extractions, three timing models and the shift session took 3 min 0 s in all, at 4 threads.
+``make check-handoff-views`` then ran one corner and mode at a time (``LAYOUT_CHECK_JOBS=1``,
+4 threads) in 5 min 40 s, and ``make check-handoff-views-bad`` after it.
+
+SPEF totals
+~~~~~~~~~~~
+
+The totals are each file's ``*D_NET`` capacitances and ``*RES`` values summed by a short script
+for this record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - SPEF
+     - ``*D_NET`` entries
+     - Wire capacitance
+     - Resistance, all nets
+   * - Sign-off of release-6, ``SS.spef``, ``TT.spef``, ``FF.spef``
+     - 96,726
+     - 118.47 pF
+     - 35,281 kohm
+   * - Hand-off of release-6 (router's extraction), each corner
+     - 96,727
+     - 129.73 pF
+     - 34,622 kohm
+   * - Hand-off of handoff-4, each corner
+     - 96,726
+     - 118.47 pF
+     - 35,281 kohm
+
+Past the ``*DATE`` line, ``kse_slow.spef``, ``kse_typical.spef`` and ``kse_fast.spef`` are each
+equal byte for byte to the sign-off's SPEF of the same corner (``cmp``). The one net that only
+the router wrote is ``event_data[63]``, an input without a load, so the check now counts 38
+drivers without parasitics instead of 37, none of them with a load.
+
+Slacks
+~~~~~~
+
+Every view loaded at every corner and mode, with no warning but the 30 STA-1212 of the kit's
+Liberty, and no endpoint was unconstrained:
+
+.. code-block:: text
+
+   INFO annotation: 38 drivers without parasitics (0 with a load), 0 in part
+   FIGURE clock_arrival_ps_core_clk_SS_func 205.5 274.5
+   FIGURE setup_slack_ps_SS_func 77.1
+   INFO worst setup path: u_window.entry_key[5][47]$_DFFE_PP_/QN to u_window.check_match[5]$_DFFE_PP_/D
+   FIGURE hold_slack_ps_SS_func 10.2
+   FIGURE setup_slack_ps_FF_func 279.0
+   FIGURE hold_slack_ps_FF_func 9.1
+   INFO worst hold path: ingress_data[253] to u_ingress.l0_data[253]$_DFF_P_/D
+   PASS hand-off views at every corner and mode
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner, mode
+     - Sign-off, release-6 (setup, hold)
+     - Views of release-6, handoff-3
+     - Views of handoff-4
+   * - SS ``func``
+     - +77.2, +24.0 ps
+     - +66.3, +11.2 ps
+     - +77.1, +10.2 ps
+   * - SS ``shift``
+     - +537.6, +24.0 ps
+     - +535.2, +11.2 ps
+     - +537.6, +10.2 ps
+   * - TT ``func``
+     - +216.7, +16.0 ps
+     - +223.0, +11.4 ps
+     - +223.6, +11.1 ps
+   * - TT ``shift``
+     - +686.5, +16.0 ps
+     - +685.0, +11.4 ps
+     - +686.5, +11.1 ps
+   * - FF ``func``
+     - +275.8, +10.0 ps
+     - +278.7, +8.6 ps
+     - +279.0, +9.1 ps
+   * - FF ``shift``
+     - +766.0, +10.0 ps
+     - +764.7, +8.6 ps
+     - +766.0, +9.1 ps
+
+Setup on the views now matches the sign-off at SS to 0.1 ps and in ``shift`` at every corner.
+At TT and FF in ``func`` the views' worst setup path starts at the input ``egress_ready``, which
+they give an ideal edge against the sign-off's BUFx4, and reads 6.9 and 3.2 ps above it. Hold
+moved by 1.0 ps at most, and its worst path is still an ``ingress_data`` port into its L0
+register at every corner, for the reason given in handoff-3. The ``core_clk`` arrival on the
+views rose by about 2 ps (205.5 to 274.5 ps at SS, from 203.5 to 272.0). We did not trace which
+part of the parasitics moved it.
+
+The timing models changed with the parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``kse_slow.lib``
+     - release-6
+     - handoff-4
+   * - ``minimum_period``, ``core_clk``
+     - 907.1 ps
+     - 896.4 ps
+   * - ``minimum_period``, ``os_clk``
+     - 746.5 ps
+     - 730.5 ps
+   * - Clock-tree arcs of ``core_clk`` at a zero-slew rising edge
+     - 214.2 to 259.0 ps
+     - 216.3 to 261.4 ps
+   * - Clock-tree arcs of ``os_clk``, the same
+     - 54.5 to 77.8 ps
+     - 54.6 to 77.2 ps
+
+The bad case, which drops the net of ``ingress_valid`` from the slow SPEF, failed as it must:
+
+.. code-block:: text
+
+   FAIL 1 loaded nets without parasitics and 0 in part from .../handoff/bad/net_removed.spef: ingress_valid
+
+Not run: ``make signoff`` was not run again, since the sign-off extracts the layout itself and
+reads no hand-off view. The flow's final report and the stage guard still time the router's
+extraction (+66.3 ps at SS on release-6). As before, the timing model was not timed in a chip
+context, and the GDS and the abstract were not placed in a chip.

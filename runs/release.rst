@@ -361,3 +361,56 @@ It took 126 minutes. ``signoff run signoff/kse.toml --release`` on the same buil
 
 CI (``.ci/run`` on a clean clone of commit ff457a8, documents after the release) passed 7 steps
 and failed none, in 14 minutes.
+
+Equivalence with the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's rtl check of release-6 proved 15,982 of the 15,992 registers' next states in the
+final netlist equal to the RTL, and left ten compare points to its random runs, which found no
+difference in 64 runs of 20,000 cycles. Both sign-off runs of release-6 gave the same note:
+
+.. code-block:: text
+
+   not a full proof: 10 of 49192 compare points rest on 20000 random cycles (u_window.due_count[0], u_window.due_count[1], u_window.due_count[2] and 7 more)
+
+The check's list of undecided points (``rtl/points.txt``) names the next states of
+``u_window.due_count[0]`` to ``[4]`` and ``u_window.new_mark_count[0]`` to ``[4]``. These are
+the window's registered counts of due entries and of new marks, each a sum over the 32
+entries, which only the sweep's start decision reads. The sign-off proved bit 5 of both. Its
+equiv check proved all 15,992 next states of the final netlist, these ten included, equal to
+those of the synthesized netlist.
+
+``make signoff`` does not run our own equivalence check, and the release-6 build holds no run
+of it. We ran it afterwards, in a folder of its own, on release-6's netlists against the RTL of
+commit a022569, as ``make equiv`` runs it, with 4 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 18 18
+
+   * - Netlist
+     - Compare points
+     - Result
+     - Time
+   * - Synthesized (``build/kse/synth/kse.v``)
+     - 1,304
+     - pass
+     - 21 s
+   * - Final, with ``scan_out`` removed and ``scan_en`` held at 0, as ``make equiv-placed``
+       compares the placed netlist
+     - 1,288
+     - pass
+     - 23 s
+
+Both passes are whole-design proofs with the registers not paired one to one, from any
+start state of the netlist, with an X of the RTL taken as any value and no search for glitches
+on clocks and resets. Their compare points are the outputs (348, or 332 without
+``scan_out``), the 884 SRAM input pins and 72 further points at sequential cells. The check's
+log gives the verdict for the whole design and names no register. Every effect that the ten
+counts can have at the ports and the SRAMs is therefore proved, but their own next states are
+not compared by our check. As compare points the ten stay unproved, and the sign-off rests
+them on its random cycles alone.
+
+The final netlist that we checked is the hand-off netlist. Its 95,822 standard-cell instances
+and their connections read the same as in the netlist that the sign-off wrote from the same
+layout, whose SRAM instances list their pins in another order.
