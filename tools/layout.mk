@@ -160,9 +160,12 @@ $(FINAL_GDS): $(FINAL_RESULTS)/6_final.def flow/final_image.tcl
 gds: $(FINAL_GDS)
 
 # HAND-OFF VIEWS
-# Each corner's Liberty and SPEF come from a session that loads that corner alone, and from
-# constraints without the driving cell, which the timing model would count into every arc. The
-# typical corner takes the kit's TT cells and the SRAMs' only (typical) views.
+# Each corner's Liberty and SPEF come from sessions that load that corner alone, and the Liberty
+# from constraints without the driving cell, which the timing model would count into every arc.
+# The typical corner takes the kit's TT cells and the SRAMs' only (typical) views.
+# The SPEF is extracted by openroad, as sign-off extracts, because laypnr's extraction read 9.5%
+# more wire capacitance than sign-off's on release-6. openroad reads the final DEF, since it can't
+# read laypnr's database, and laypnr then writes the timing model from that SPEF.
 HANDOFF_DIR := $(abspath $(BUILD)/kse/handoff)
 HANDOFF_RESULTS := $(LAYOUT_DIR)/results/asap7/kse/handoff
 HANDOFF_SDC := $(HANDOFF_RESULTS)/kse_views.sdc
@@ -170,11 +173,16 @@ HANDOFF_SHIFT_SDC := $(HANDOFF_RESULTS)/kse_shift_views.sdc
 HANDOFF_CORNERS := slow fast typical
 SHIFT_SDC ?= $(abspath constraints/kse_shift.sdc)
 
-handoff: $(FINAL_GDS) flow/handoff.tcl
+handoff: $(FINAL_GDS) flow/handoff.tcl flow/handoff_extract.tcl
 	mkdir -p $(HANDOFF_RESULTS) $(HANDOFF_DIR)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_SDC)
 	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(HANDOFF_SHIFT_SDC)
 	@for corner in $(HANDOFF_CORNERS); do \
+		$(LAYOUT_FLOW) FLOW_VARIANT=handoff CORNERS=$$corner OPENROAD_EXE=$(OPENROAD) run \
+			RUN_SCRIPT=$(abspath flow/handoff_extract.tcl) \
+			TYPICAL_LIB_FILES="$(KIT_LIBS_TT) $(KIT_MACRO_LIBS)" \
+			RUN_LOG_NAME_STEM=handoff_extract_$$corner DEF_FILE=$(FINAL_DIR)/kse.def \
+			|| exit 1; \
 		$(LAYOUT_FLOW) FLOW_VARIANT=handoff CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff.tcl) \
 			TYPICAL_LIB_FILES="$(KIT_LIBS_TT) $(KIT_MACRO_LIBS)" \
 			RUN_LOG_NAME_STEM=handoff_$$corner ODB_FILE=$(FINAL_DIR)/kse.odb SDC_FILE=$(HANDOFF_SDC) \
