@@ -311,6 +311,7 @@ module kse
   kse_events u_events (
     .core_clk         (core_clk),
     .protocol_reset   (protocol_reset),
+    .scan_en          (scan_en),
     .read_valid       (read_valid),
     .read_data        (read_data),
     .read_enable      (read_enable),
@@ -339,6 +340,7 @@ module kse
     .window_push       (window_push),
     .window_push_entry (window_push_entry),
     .pop_count         (pop_count),
+    .records_pending   (records_pending),
     .window_count      (window_count),
     .head_key          (head_key),
     .head_due          (head_due),

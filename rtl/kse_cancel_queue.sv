@@ -52,12 +52,38 @@ module kse_cancel_queue
       lane_input_valid <= lane_cancel;
       due_input_valid <= due_cancel_valid;
     end
-    for (int b = 0; b < 4; b++) begin
+  end
+
+  // Each input register has a leaf gate on its own valid. No earlier enable exists, so the gate
+  // sits beside its register, where its clock comes late enough for the lane and event logic.
+  for (genvar b = 0; b < 4; b++) begin : g_lane_input
+    logic input_clock;
+
+    kse_clock_gate u_gate (
+      .clock       (core_clk),
+      .enable      (lane_cancel[b]),
+      .test_enable (scan_en),
+      .gated_clock (input_clock)
+    );
+
+    always_ff @(posedge input_clock) begin
       if (lane_cancel[b]) begin
         lane_input[b] <= lane_cancel_entry[b];
       end
     end
-    for (int k = 0; k < 3; k++) begin
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_due_input
+    logic input_clock;
+
+    kse_clock_gate u_gate (
+      .clock       (core_clk),
+      .enable      (due_cancel_valid[k]),
+      .test_enable (scan_en),
+      .gated_clock (input_clock)
+    );
+
+    always_ff @(posedge input_clock) begin
       if (due_cancel_valid[k]) begin
         due_input[k] <= due_cancel[k];
       end
@@ -145,6 +171,8 @@ module kse_cancel_queue
   assign context_release = send && source == SEND_SWEEP_DONE ? done_pick : '0;
 
   // OUTPUT REGISTER
+  logic output_clock;
+
   always_ff @(posedge core_clk) begin
     if (protocol_reset) begin
       cancel_valid <= 1'b0;
@@ -153,6 +181,16 @@ module kse_cancel_queue
       cancel_valid <= send;
       sweep_done_valid <= send && source == SEND_SWEEP_DONE;
     end
+  end
+
+  kse_clock_gate u_output_gate (
+    .clock       (core_clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clock (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
     if (send) begin
       case (source)
         SEND_STATUS: begin
@@ -286,7 +324,19 @@ module kse_cancel_queue
   // SWEEP_DONE ORDER
   // An ending context counts the CANCELs queued ahead of it in both queues, less the one that
   // leaves in its end cycle, and its SWEEP_DONE waits until both counts have drained.
-  always_ff @(posedge core_clk) begin
+  logic done_enable;
+  logic done_clock;
+
+  assign done_enable = protocol_reset || |context_end || |done_pending;
+
+  kse_clock_gate u_done_gate (
+    .clock       (core_clk),
+    .enable      (done_enable),
+    .test_enable (scan_en),
+    .gated_clock (done_clock)
+  );
+
+  always_ff @(posedge done_clock) begin
     for (int c = 0; c < SWEEP_CONTEXTS; c++) begin
       if (protocol_reset) begin
         done_pending[c] <= 1'b0;

@@ -235,6 +235,23 @@ module kse_compiler
       register_taken <= taken_next;
       register_eligible <= eligible_next;
     end
+  end
+
+  // COUNT AND WALK GROUP
+  // The counts and the row walk move only while a register compiles or an INSTALL arrives.
+  logic walk_enable;
+  logic walk_clock;
+
+  assign walk_enable = core_reset | l0_install_valid | (|register_compiling);
+
+  kse_clock_gate u_walk_gate (
+    .clock       (core_clk),
+    .enable      (walk_enable),
+    .test_enable (scan_en),
+    .gated_clock (walk_clock)
+  );
+
+  always_ff @(posedge walk_clock) begin
     for (int k = 0; k < REGISTERS; k++) begin
       register_count[k] <= count_next[k];
     end
@@ -305,7 +322,22 @@ module kse_compiler
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The slot table changes only on an INSTALL, a RELEASE, a sweep start or end, or the last
+  // write of a compile, and the enable is an OR of the registers behind those.
+  logic table_enable;
+  logic table_clock;
+
+  assign table_enable = core_reset | l0_install_valid | l0_release_valid | sweep_request_valid
+                      | sweep_done_valid | (|register_compiling);
+
+  kse_clock_gate u_table_gate (
+    .clock       (core_clk),
+    .enable      (table_enable),
+    .test_enable (scan_en),
+    .gated_clock (table_clock)
+  );
+
+  always_ff @(posedge table_clock) begin
     if (core_reset) begin
       slot_active <= '0;
       slot_compiling <= '0;
@@ -320,7 +352,7 @@ module kse_compiler
   // ROW WALK
   logic [6:0] walk_row;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge walk_clock) begin
     if (core_reset) begin
       walk_row <= '0;
     end else if (|register_compiling) begin

@@ -37,8 +37,8 @@ module kse_event_cdc (
   logic [3:0]  read_binary_at_write;
   logic        input_valid;
   logic [63:0] input_data;
-  logic        memory_enable;
-  logic        memory_clock;
+  logic        input_clock;
+  logic [7:0]  entry_enable;
   logic [63:0] memory [8];
   logic        accept;
   logic        write_leave_flush;
@@ -91,27 +91,44 @@ module kse_event_cdc (
     end
   end
 
-  always_ff @(posedge os_clk) begin
+  // The input register's gate takes the port's handshake directly. Its leaf clock comes late
+  // enough for the 640 ps input delay.
+  kse_clock_gate u_input_gate (
+    .clock        (os_clk),
+    .enable       (accept),
+    .test_enable  (scan_en),
+    .gated_clock  (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
     if (accept) begin
       input_data <= event_data;
     end
   end
 
   // MEMORY
+  // Each entry has its own gate. Its enable register selects the entry that the word accepted
+  // now will be written to in the next cycle.
   always_ff @(posedge os_clk) begin
-    memory_enable <= os_side_reset || accept;
+    for (int e = 0; e < 8; e++) begin
+      entry_enable[e] <= os_side_reset || (accept && write_binary_next[2:0] == 3'(e));
+    end
   end
 
-  kse_clock_gate u_memory_gate (
-    .clock        (os_clk),
-    .enable       (memory_enable),
-    .test_enable  (scan_en),
-    .gated_clock  (memory_clock)
-  );
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic entry_clock;
 
-  always_ff @(posedge memory_clock) begin
-    if (input_valid) begin
-      memory[write_binary[2:0]] <= input_data;
+    kse_clock_gate u_gate (
+      .clock        (os_clk),
+      .enable       (entry_enable[e]),
+      .test_enable  (scan_en),
+      .gated_clock  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (input_valid && write_binary[2:0] == 3'(e)) begin
+        memory[e] <= input_data;
+      end
     end
   end
 

@@ -4,6 +4,7 @@ module kse_events
 (
   input  logic                core_clk,
   input  logic                protocol_reset,
+  input  logic                scan_en,
 
   input  logic                read_valid,
   input  logic [63:0]         read_data,
@@ -139,6 +140,19 @@ module kse_events
       pending <= pending_next;
       records_pending <= |pending_next;
     end
+  end
+
+  // A word loads only when the FIFO holds one, so its gate follows the FIFO's read valid.
+  logic word_clock;
+
+  kse_clock_gate u_word_gate (
+    .clock       (core_clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clock (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
     if (read_enable) begin
       word <= read_data[62:0];
     end

@@ -47,6 +47,7 @@ module kse_lookup
 
   kse_mask_ram u_firm_table (
     .clock         (core_clk),
+    .scan_en       (scan_en),
     .read_enable   (l0_new_valid),
     .read_address  (order.firm),
     .read_data     (firm_read_data),
@@ -58,6 +59,7 @@ module kse_lookup
 
   kse_mask_ram u_trader_table_low (
     .clock         (core_clk),
+    .scan_en       (scan_en),
     .read_enable   (l0_new_valid & ~order.trader[7]),
     .read_address  (order.trader[6:0]),
     .read_data     (trader_low_read_data),
@@ -69,6 +71,7 @@ module kse_lookup
 
   kse_mask_ram u_trader_table_high (
     .clock         (core_clk),
+    .scan_en       (scan_en),
     .read_enable   (l0_new_valid & order.trader[7]),
     .read_address  (order.trader[6:0]),
     .read_data     (trader_high_read_data),
@@ -80,6 +83,7 @@ module kse_lookup
 
   kse_mask_ram u_group_table (
     .clock         (core_clk),
+    .scan_en       (scan_en),
     .read_enable   (l0_new_valid),
     .read_address  (order.group),
     .read_data     (group_read_data),

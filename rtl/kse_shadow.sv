@@ -92,6 +92,7 @@ module kse_shadow
 
   kse_shadow_ram u_ram (
     .clock        (core_clk),
+    .scan_en      (scan_en),
     .chip_enable  (chip_enable),
     .write_enable (write_valid),
     .address      (address),

@@ -99,11 +99,26 @@ module kse_sweep
       endcase
     end
     if (check_start) begin
-      start_scope <= sweep_request_scope;
-      start_context <= free_pick;
       start_covered <= window_occupancy;
     end else begin
       start_covered <= covered_now;
+    end
+  end
+
+  // START SCOPE
+  logic scope_clock;
+
+  kse_clock_gate u_scope_gate (
+    .clock       (core_clk),
+    .enable      (check_start),
+    .test_enable (scan_en),
+    .gated_clock (scope_clock)
+  );
+
+  always_ff @(posedge scope_clock) begin
+    if (check_start) begin
+      start_scope <= sweep_request_scope;
+      start_context <= free_pick;
     end
   end
 

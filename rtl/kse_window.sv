@@ -10,6 +10,7 @@ module kse_window
   input  order_key_t       window_push_entry,
 
   input  logic [1:0]       pop_count,
+  input  logic             records_pending,
   output logic [5:0]       window_count,
   output order_key_t       head_key [3],
   output logic [2:0]       head_due,
@@ -32,12 +33,24 @@ module kse_window
   logic       staging_valid;
   order_key_t staging_entry;
 
+  logic staging_clock;
+
   always_ff @(posedge core_clk) begin
     if (protocol_reset) begin
       staging_valid <= 1'b0;
     end else begin
       staging_valid <= window_push;
     end
+  end
+
+  kse_clock_gate u_staging_gate (
+    .clock       (core_clk),
+    .enable      (window_push),
+    .test_enable (scan_en),
+    .gated_clock (staging_clock)
+  );
+
+  always_ff @(posedge staging_clock) begin
     if (window_push) begin
       staging_entry <= window_push_entry;
     end
@@ -59,16 +72,36 @@ module kse_window
     end
   end
 
+  // Occupancy and check flags change only on a push, a pop or a window check. A pop needs a
+  // pending event record, so the registered pending flag stands for it in the enable.
+  logic track_enable;
+  logic track_clock;
+
+  assign track_enable = protocol_reset || staging_valid || records_pending || check_start;
+
+  kse_clock_gate u_track_gate (
+    .clock       (core_clk),
+    .enable      (track_enable),
+    .test_enable (scan_en),
+    .gated_clock (track_clock)
+  );
+
   always_ff @(posedge core_clk) begin
     if (protocol_reset) begin
       head <= '0;
       tail <= '0;
       count <= '0;
-      occupied <= '0;
     end else begin
       head <= head + {3'd0, pop_count};
       tail <= tail + {4'd0, staging_valid};
       count <= count + {5'd0, staging_valid} - {4'd0, pop_count};
+    end
+  end
+
+  always_ff @(posedge track_clock) begin
+    if (protocol_reset) begin
+      occupied <= '0;
+    end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (staging_valid && tail == 5'(i)) begin
           occupied[i] <= 1'b1;
@@ -130,7 +163,7 @@ module kse_window
 
   // WINDOW CHECK
   // The staged entry is checked with the array and lands in the tail slot at the same edge.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge track_clock) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (check_start) begin
         if (staging_valid && tail == 5'(i)) begin
