@@ -1,66 +1,5 @@
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS ONTO THE REGISTER TREE
-# Each SRAM clock pin gets a copy of the cell that drives the nearest register of its old clock net,
-# fed from the same net, so the SRAM is clocked at the registers' level. The copy stands beside
-# that cell, where the tree built its input wire. Placed at the SRAM pin instead, its input wire
-# ran across the bank and read 70.2 ps of slew at the slow corner, over the 70 ps limit.
-set copies 0
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm sinks
-  lassign [$iterm getAvgXY] placed pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach sink $sinks {
-    set clock_pin [$sink findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-      continue
-    }
-    lassign [$sink getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $sink
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 751 "No register tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
-  }
-  set leaf_net [[$best findITerm CLK] getNet]
-  set leaf_driver ""
-  foreach other [$leaf_net getITerms] {
-    if {[$other isOutputSignal]} {
-      set leaf_driver [$other getInst]
-    }
-  }
-  if {$leaf_driver eq ""} {
-    $iterm connect $leaf_net
-    continue
-  }
-  set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_clock"
-  set copy [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_buffer]
-  set copy_net [odb::dbNet_create $block $name]
-  $copy_net setSigType CLOCK
-  foreach term [$leaf_driver getITerms] {
-    if {[$term getSigType] ne "SIGNAL" || [$term getNet] eq "NULL"} {
-      continue
-    }
-    set copy_term [$copy findITerm [[$term getMTerm] getName]]
-    if {[$term isOutputSignal]} {
-      $copy_term connect $copy_net
-    } else {
-      $copy_term connect [$term getNet]
-    }
-  }
-  $iterm connect $copy_net
-  $copy setLocation {*}[$leaf_driver getLocation]
-  $copy setPlacementStatus PLACED
-  incr copies
-}
-global_connect
-detailed_placement
-utl::report "Clock tree: [llength $::sram_clock_pins] SRAM clock pins back on the tree, $copies through their own leaf cell"
-
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the port registers, which exists only now.
 set ::clock_tree_built 1
@@ -71,6 +10,157 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_false_path -from [get_ports scan_en] -to [get_clocks os_clk]
+
+# SRAM CLOCK PINS ONTO THE REGISTER TREE
+# Each SRAM clock is fed by a copy of a cell of the free-running tree, placed beside that cell and
+# fed from its input net, so that the copy's output arrives as the cell's own does. The cell is
+# the one whose output arrival, plus the delay on to the SRAM pin, comes nearest the middle of the
+# core registers' arrivals, less 0.5 ps for each micron from the SRAM pin. The SRAM's own gate
+# stands at its pin, and the copy drives the wire to the gate. A tree buffer after the gate drives
+# the pin's 25 fF, where an ICGx4 of its own read 100 ps of slew at the slow corner.
+# Taking the cell that drives the nearest register instead put some SRAMs on the shallow branches
+# that now feed only the few ungated registers, up to 100 ps early, and a gate placed beside its
+# tree cell left up to 40 um of wire on its output, with 143 ps of slew at the SRAM pin.
+# An SRAM pin without a gate is driven by the copy itself.
+estimate_parasitics -placement
+
+set register_arrivals {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+    lappend register_arrivals $arrival
+  }
+}
+if {[llength $register_arrivals] == 0} {
+  utl::error FLW 753 "No register clock arrivals after the tree."
+}
+set register_arrivals [lsort -real $register_arrivals]
+set target [expr {([lindex $register_arrivals 0] + [lindex $register_arrivals end]) / 2.0}]
+utl::report [format "Clock tree: core register arrivals %.1f to %.1f ps, SRAM target %.1f ps" \
+  [lindex $register_arrivals 0] [lindex $register_arrivals end] $target]
+
+set free_cells {}
+set pending [list [[$block findInst core_clk_root] findITerm Y]]
+while {[llength $pending] > 0} {
+  set output [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach sink [$net getITerms] {
+    set inst [$sink getInst]
+    set master [$inst getMaster]
+    if {![$sink isInputSignal] || [$master isBlock] || [$master isSequential]} {
+      continue
+    }
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    lappend free_cells $inst
+    lappend pending [$inst findITerm Y]
+  }
+}
+
+proc sram_pin_arrival {clock_cell} {
+  set pin [get_pins [$clock_cell getName]/[expr {[$clock_cell findITerm GCLK] eq "NULL" ? "Y" : "GCLK"}]]
+  set arrival 0
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set arrival [expr {max($arrival, [get_property $load arrival_max_rise])}]
+  }
+  return $arrival
+}
+
+proc nearest_tree_cell {cells pin_x pin_y target allowance dbu} {
+  set best ""
+  set best_score 0
+  foreach cell $cells {
+    set arrival [get_property [get_pins [$cell getName]/Y] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    lassign [$cell getLocation] x y
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set score [expr {abs($arrival + $allowance - $target) + 0.5 * $distance}]
+    if {$best eq "" || $score < $best_score} {
+      set best $cell
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 751 "No tree cell for an SRAM clock at $pin_x $pin_y."
+  }
+  return $best
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set attached {}
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm pin_x pin_y
+  set best [nearest_tree_cell $free_cells $pin_x $pin_y $target 40.0 $dbu]
+  set clock_cell [$iterm getInst]
+  set name "[$clock_cell getName]_[[$iterm getMTerm] getName]_clock"
+  set copy [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
+  set copy_net [odb::dbNet_create $block $name]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$best findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  $iterm connect $copy_net
+  $copy setLocation {*}[$best getLocation]
+  $copy setPlacementStatus PLACED
+  if {![[$clock_cell getMaster] isBlock]} {
+    $clock_cell setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $clock_cell setPlacementStatus PLACED
+    set gated_net [[$clock_cell findITerm GCLK] getNet]
+    set driver [odb::dbInst_create $block [$best getMaster] ${name}_driver]
+    set driver_net [odb::dbNet_create $block ${name}_pin]
+    $driver_net setSigType CLOCK
+    foreach load [$gated_net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $driver_net
+      }
+    }
+    [$driver findITerm A] connect $gated_net
+    [$driver findITerm Y] connect $driver_net
+    $driver setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $driver setPlacementStatus PLACED
+    set clock_cell $driver
+  } else {
+    set clock_cell $copy
+  }
+  lappend attached [list $copy $clock_cell $best $pin_x $pin_y]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# The first choice allows 40 ps from the tree cell's output to the SRAM pin. The second takes the
+# delay that each SRAM clock then shows, which the wire to a far pin can double.
+set gates 0
+foreach entry $attached {
+  lassign $entry copy clock_cell best pin_x pin_y
+  set allowance [expr {[sram_pin_arrival $clock_cell] - [get_property [get_pins [$best getName]/Y] arrival_max_rise]}]
+  set better [nearest_tree_cell $free_cells $pin_x $pin_y $target $allowance $dbu]
+  if {$better ne $best} {
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect [[$better findITerm A] getNet]
+    $copy setLocation {*}[$better getLocation]
+  }
+  if {$clock_cell ne $copy} {
+    incr gates
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $attached {
+  lassign $entry copy clock_cell
+  utl::report [format "Clock tree: %s at %.1f ps" [$clock_cell getName] [sram_pin_arrival $clock_cell]]
+}
+utl::report "Clock tree: [llength $::sram_clock_pins] SRAM clock pins back on the tree through copies of tree cells, $gates of them through their gate"
 
 # TREE REPORT
 estimate_parasitics -placement

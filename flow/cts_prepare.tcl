@@ -11,6 +11,7 @@ set_wire_rc -clock -layer M5
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
 # registers that read them. Their clock pins come off now and go onto the register tree afterwards.
+# Where a clock gate drives the pin, the gate's own clock input comes off instead.
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -21,16 +22,22 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || ![$iterm isInputSignal]} {
       continue
     }
-    if {[get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_clock]} {
-      set sinks {}
-      foreach other [$net getITerms] {
-        if {[$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} {
-          lappend sinks [$other getInst]
-        }
-      }
-      lappend ::sram_clock_pins [list $iterm $sinks]
-      $iterm disconnect
+    if {![get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_clock]} {
+      continue
     }
+    set gate_clock NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[$other getMTerm] getName] eq "GCLK"} {
+        set gate_clock [[$other getInst] findITerm CLK]
+      }
+    }
+    set off_tree $iterm
+    if {$gate_clock ne "NULL"} {
+      set off_tree $gate_clock
+    }
+    lassign [$iterm getAvgXY] placed pin_x pin_y
+    lappend ::sram_clock_pins [list $off_tree $pin_x $pin_y]
+    $off_tree disconnect
   }
 }
 utl::report "Clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
