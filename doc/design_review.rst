@@ -8,6 +8,12 @@ from the first round and S1 to S6 from the second. Each fix is part of *Orpiment
 plan* and *Orpiment-KSE interface*, and no requirement was eased. The runs are those of
 *Orpiment-KSE plan*, section Verification plan.
 
+The clock gating of release 1.1 changed the clocking architecture, and it was reviewed in the
+same way by a reviewer who had no part in it and had only the requirements and the changed
+plan. Rows G1 to G6 come from that review. The reviewer also recomputed the enable budgets of
+*Orpiment-KSE plan*, section Gate enables (520, 690 and 510 ps, or about 500, 665 and 500 ps
+with 5% OCV on the unshared clock paths), and found every estimate within them.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 38 16
@@ -155,3 +161,51 @@ plan* and *Orpiment-KSE interface*, and no requirement was eased. The runs are t
        the burst waits at L0 (rule 6's one exception). Latency is counted from the first
        edge at which the message is presented.
      - test=install_burst, test=workload
+   * - G1
+     - ``core_rst_n`` alone: the plan gave the compile registers' gate only the L0 INSTALL
+       enable, which stays 0 while the ingress is closed, so the group would never see its
+       reset.
+     - medium
+     - None in the RTL: that enable register is forced to 1 by the synchronized reset, and
+       the group holds only scopes and kinds, whose valid and compiling flags are ungated and
+       reset by ``core_reset``. The plan now says which enable carries which reset.
+     - test=core_reset, four-state reset simulation
+   * - G2
+     - ``os_rst_n`` alone during a sweep: the plan named no reset term for the shadow's valid
+       and cancel-sent gate or the context walk gate, so the valid bits and the walk counts
+       would survive the reset, and a lane CANCEL with no record pending would not set its
+       cancel-sent bit.
+     - medium
+     - None in the RTL: both enable registers take ``protocol_reset``, and the shadow's also
+       takes every lane candidate. The plan's table now names these terms.
+     - test=os_reset, test=sweep_races
+   * - G3
+     - A cancel-all starts in the cycle in which a REST retires a matching unmarked head.
+       The due input's gate must open for the head's new mark, and an enable with the start
+       decision in it was estimated at about 600 ps against 690.
+     - medium
+     - The enable is the record's own ``due_cancel_valid``, which takes the new mark. The
+       mark comes from the registered window check and the registered mark counts, so the
+       scope match is not in this cycle's path. Its slack is read on the final layout.
+     - test=window_races, report-gate-enables
+   * - G4
+     - A bank gate's enable was thought to wait for the event record order logic, about
+       400 ps, against an estimate of 40 to 150 ps.
+     - low
+     - None: the write side of the chip enable comes from the registered command stage, and
+       the grant from the contexts' registered needs and the registered room. The plan's
+       row now says so.
+     - test=event_banks, report-gate-enables
+   * - G5
+     - The plan said that the row walk runs while a register is busy, and a cancel-all waiting
+       for a context stays busy, but the walk's gate opens only while a register compiles.
+     - low
+     - The plan's text was wrong and now reads that the walk advances only while a register
+       is compiling, as the RTL has done since release 1.0.
+     - test=install_burst
+   * - G6
+     - The plan's ``send`` left out a pending STATUS, so a STATUS sent with empty queues
+       would repeat the last word if the output gate were built from that text.
+     - low
+     - None in the RTL: ``send`` takes a pending STATUS first. The plan's row now names it.
+     - test=status

@@ -236,7 +236,7 @@ Compile walk
 An INSTALL loads one of eight compile registers at L1 with its scope and the walk's
 current row as its start row. One circular walk over the 128 rows writes row r of all
 four tables in one cycle (trader high gets row r + 128), with one write-mask bit for each
-compiling slot. The walk runs only while some register is busy. A slot is compiled once
+compiling slot. The walk advances only while some register is compiling. A slot is compiled once
 the walk has written all 128 rows from its start row.
 
 While a slot compiles, its table bit is ignored and the compare term is used instead. The
@@ -364,8 +364,9 @@ Clock gating
 Every register group that loads only on an event sits behind a ``kse_clock_gate``, and so
 does every SRAM clock pin. A gate's enable is a signal that the design already has for the
 group's load, or an OR of registers that covers every cycle in which the group can load.
-Every gate's test enable is ``scan_en``, and a synchronous reset of a gated group is part of
-its enable, so every gated group gets its reset edge.
+Every gate's test enable is ``scan_en``. A gated group with a synchronous reset has that reset
+in its enable: every registered enable is forced to 1 by the synchronized reset, and every other
+enable names its reset term. Groups that hold only data (scopes, keys, words) have no reset.
 
 A gate of more than 64 registers is placed beside the clock root by the tree script, so that
 its whole group hangs below it and the tree up to the gates stays small. Such a gate sees its
@@ -393,8 +394,8 @@ group as a leaf gate, and its clock comes late enough for an enable from deeper 
      - 8 to 449
      - root, L4 leaf
    * - compiler ``u_install_gate``, ``u_request_gate``
-     - compile registers, sweep request
-     - L0 INSTALL enable, registered request enable
+     - compile scopes and kinds, sweep request
+     - registered L0 INSTALL enable, registered request enable
      - 1,488, 156
      - root
    * - compiler ``u_table_gate``
@@ -440,7 +441,8 @@ group as a leaf gate, and its clock comes late enough for an enable from deeper 
      - leaf
    * - shadow ``u_state_gate``, ``u_read_gate``, ``u_command_gate``
      - valid and cancel-sent flops, lane reads, commands
-     - registered, ``records_pending``
+     - registered (a record applied or a lane candidate next, a sweep active next or a
+       grant), ``records_pending``
      - 2,048, 320, 291
      - root
    * - cancel queue ``g_lane_input[0..3]``
@@ -460,7 +462,7 @@ group as a leaf gate, and its clock comes late enough for an enable from deeper 
      - root
    * - cancel queue ``u_output_gate``
      - cancel word, SWEEP_DONE slot
-     - ``send``
+     - ``send`` (a credit and a pending STATUS, due or lane CANCEL, or SWEEP_DONE)
      - 70
      - root
    * - cancel queue ``u_done_gate``
@@ -490,12 +492,12 @@ group as a leaf gate, and its clock comes late enough for an enable from deeper 
      - leaf
    * - table ``u_read_gate``, ``u_write_gate``
      - one SRAM clock pin each
-     - the table's read enable, ``table_write_enable``
+     - the table's read enable from L0, ``table_write_enable`` (any register compiling)
      - pin
      - leaf
    * - bank ``g_bank_gate[0..3]``
      - one SRAM clock pin each
-     - the bank's chip enable
+     - the bank's chip enable (the lane's grant or the registered write)
      - pin
      - leaf
 
@@ -710,7 +712,8 @@ The new gates of release 1.1 and their enables:
      - 520
      - 80
    * - cancel queue ``u_output_gate`` (root)
-     - ``send``: credits, queue counts and the SWEEP_DONE counts, four to six levels
+     - ``send``: credits, pending STATUS, queue counts and the SWEEP_DONE counts, four to six
+       levels
      - 520
      - 200
    * - compiler ``u_walk_gate``, cancel queue ``u_done_gate``, window ``u_track_gate``
@@ -726,11 +729,13 @@ The new gates of release 1.1 and their enables:
      - 690
      - 350
    * - cancel queue ``g_due_input`` (3)
-     - the event record's order logic against the window head and bank reservations
+     - the event record's order logic against the window head and bank reservations, and
+       the start's new mark from the registered check and counts
      - 690
      - 400
    * - table read and write gates (8), bank gates (4)
-     - L0 valid and the trader bit, compiling flags, the bank's grant or write
+     - L0 valid and the trader bit, compiling flags, the lane's grant (from the contexts'
+       registered needs and room) or the registered write
      - 690
      - 40 to 150
    * - event crossing ``u_input_gate``
@@ -842,7 +847,15 @@ also bind a watch into every clock gate cell and shadow bank. In ``idle`` the wa
 gated clock and every bank quiet for 3,000 cycles, as the section Power states, and in
 ``sweep_races`` it requires a walk to read each bank row exactly once. Mutants that change only
 a gate's activity are caught there, and a mutant of the event crossing that no port can see is
-proved equal to the frozen RTL instead.
+proved equal to the frozen RTL instead. ``make watch-mutants`` holds every gate of release 1.1
+open in turn and requires the watched ``idle`` run to fail on each.
+
+Our equivalence check proves the synthesized and placed netlists equal to the RTL at the
+outputs and the SRAM pins (``make equiv`` and ``make equiv-placed``, run in CI), with the
+registers not paired, so it does not compare register next states one by one. On release-6 the
+sign-off's RTL comparison left ten compare points to random cycles, the next states of
+``u_window.due_count[4:0]`` and ``u_window.new_mark_count[4:0]``. Nothing proves these ten as
+compare points: only their effect at the ports and the SRAM pins is proved.
 
 Our own scripts cover the scan shift through every chain, a four-state reset simulation
 in which no control output is unknown after reset (every enable starts unknown), the clock
