@@ -317,3 +317,16 @@ check-stage-guard-bad:
 	  $(FLOW_ESTIMATE_REPORT) > $(LAYOUT_CHECKS_DIR)/bad/estimate.rpt
 	$(call expect_failure,check-stage-guard FLOW_ESTIMATE_REPORT=$(LAYOUT_CHECKS_DIR)/bad/estimate.rpt,\
 	  $(LAYOUT_CHECKS_DIR)/bad/stage_guard.log,FAIL extracted worst setup slack)
+
+# GATE ENABLES
+# A report for the run records, not a sign-off item: the sign-off's timing judges these paths.
+# Each gate's enable slack, setup at SS and hold at FF, on the final layout.
+GATE_ENABLE_RUNS := report-gate-enables-SS report-gate-enables-FF
+
+report-gate-enables: $(GATE_ENABLE_RUNS)
+
+$(GATE_ENABLE_RUNS): report-gate-enables-%:
+	$(call layout_check,gate_enables.tcl,$(LAYOUT_CHECKS_DIR)/gate_enables/$*.log,\
+	  LIBS="$(LIBS_$*)" DEF=$(FINAL_DEF) SDC=$(SDC_func) SPEF=$(SPEF_$*) CORNER=$*)
+
+.PHONY: report-gate-enables $(GATE_ENABLE_RUNS)
