@@ -111,6 +111,6 @@ set_false_path -hold -from [get_cells u_event_cdc.read_in_reset*] -to [get_cells
 # An entry is written an os_clk cycle before the write pointer moves and is read only after the
 # pointer has passed two core_clk flops, so the same bound on its paths into the core domain
 # leaves it settled before it is read.
-set_max_delay 969.7 -ignore_clock_latency -from [get_cells u_event_cdc.memory*] -to [get_clocks core_clk]
+set_max_delay 969.7 -ignore_clock_latency -from [get_cells u_event_cdc.g_entry*word*] -to [get_clocks core_clk]
 # Entries, stable while they are read
-set_false_path -hold -from [get_cells u_event_cdc.memory*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells u_event_cdc.g_entry*word*] -to [get_clocks core_clk]

@@ -38,9 +38,9 @@ module kse_cancel_queue
 
   // INPUT STAGE
   logic [3:0]    lane_input_valid;
-  cancel_entry_t lane_input [4];
+  cancel_entry_t [3:0] lane_input;  // packed, since each lane has its own clock
   logic [2:0]    due_input_valid;
-  cancel_entry_t due_input [3];
+  cancel_entry_t [2:0] due_input;
   logic [2:0]    lane_input_count;
   logic [1:0]    due_input_count;
 

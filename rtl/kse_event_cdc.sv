@@ -39,7 +39,7 @@ module kse_event_cdc (
   logic [63:0] input_data;
   logic        input_clock;
   logic [7:0]  entry_enable;
-  logic [63:0] memory [8];
+  logic [7:0][63:0] memory;  // the entries' words, for the read side
   logic        accept;
   logic        write_leave_flush;
   logic [3:0]  write_binary_next;
@@ -115,8 +115,10 @@ module kse_event_cdc (
     end
   end
 
+  // The words are registers of their own, not a memory array, since each has its own clock.
   for (genvar e = 0; e < 8; e++) begin : g_entry
-    logic entry_clock;
+    logic        entry_clock;
+    logic [63:0] word;
 
     kse_clock_gate u_gate (
       .clock        (os_clk),
@@ -127,9 +129,11 @@ module kse_event_cdc (
 
     always_ff @(posedge entry_clock) begin
       if (input_valid && write_binary[2:0] == 3'(e)) begin
-        memory[e] <= input_data;
+        word <= input_data;
       end
     end
+
+    assign memory[e] = word;
   end
 
   // READ SIDE

@@ -69,7 +69,7 @@ reason = "each side's flush flag, held two cycles of the far clock, into a two-f
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_event_cdc.memory"]
+from = ["u_event_cdc.g_entry*.word"]
 reason = "FIFO words, read only after the synchronized write pointer has passed them"
 
 # STRUCTURE
