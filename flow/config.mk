@@ -20,6 +20,9 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.4
 export CORE_MARGIN = 2.16
+# The outline is locked with the specification's limits, and the floorplan keeps within it.
+export DIE_AREA_LIMIT_UM2 = $(shell awk '/figure = "die_area_um2"/ { goal = 1 } goal && $$1 == "max" { print $$3; exit }' \
+  $(FLOW_DIR)/../signoff/kse.limits.toml)
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl

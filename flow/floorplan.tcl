@@ -33,16 +33,27 @@ foreach lib [[ord::get_db] getLibs] {
 # OUTLINE
 # The die, not only the core, keeps the aspect ratio, so the width solves
 # (width - 2 margin) (aspect width - 2 margin) = cell area / utilization.
+# The outline then steps down a site at a time while the die exceeds the locked outline. The
+# clock-gated netlist's 33 um2 more would otherwise give a die one site wider and one row taller
+# than that outline, at 33,910 um2, and the starting utilization rises only by about 0.1%.
 set core_area [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0)}]
 set aspect $::env(CORE_ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
 set linear [expr {2.0 * $margin * (1.0 + $aspect)}]
 set constant [expr {4.0 * $margin * $margin - $core_area}]
 set die_width [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect * $constant)) / (2.0 * $aspect)}]
-set core_width [expr {ceil(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set core_height [expr {round(($aspect * $die_width - 2.0 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin}]
+set sites [expr {int(ceil(($die_width - 2.0 * $margin) / $site_width))}]
+set area_limit $::env(DIE_AREA_LIMIT_UM2)
+while {1} {
+  set core_width [expr {$sites * $site_width}]
+  set die_width [expr {$core_width + 2.0 * $margin}]
+  set core_height [expr {round(($aspect * $die_width - 2.0 * $margin) / $row_height) * $row_height}]
+  set die_height [expr {$core_height + 2.0 * $margin}]
+  if {$die_width * $die_height <= $area_limit} {
+    break
+  }
+  incr sites -1
+}
 
 # The outline goes to the stock step as areas. Sizing from CORE_UTILIZATION there would shape the
 # core, not the die, so that setting is withdrawn for this step.
