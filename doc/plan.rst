@@ -955,8 +955,14 @@ between the pin vias and the tables' own M4 supply bars.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 094a7f4, the last change to ``rtl/``. The reports of the first
-full layout pass asked for no RTL change: the routed block met setup and hold at every
-corner with the ECO stage, and the bench, coverage and the mutant draw of the sign-off's
-default seed passed. A later RTL change needs a reason from a report, a review or a failing
-test, and its commit names it.
+The RTL of release 1.0 was frozen at commit 094a7f4. The reports of the first full layout pass
+asked for no RTL change: the routed block met setup and hold at every corner with the ECO stage,
+and the bench, coverage and the mutant draw of the sign-off's default seed passed.
+
+Release 1.1 lifted that freeze for one change, the clock gating of section Clock gating, whose
+reason is the idle-power record of release 1.0 (run idle-power-1 and release-6): 14.28% of the
+workload's standard-cell power at idle against the limit of 15%, half of it in 1,306 ungated
+registers. The gating is commit 0f34399. Commit 782c370 followed it, because the sign-off's RTL
+check could not read arrays whose elements each have a clock gate of their own, and made those
+elements registers. The RTL is frozen again at commit 782c370. A later RTL change needs a reason
+from a report, a review or a failing test, and its commit names it.

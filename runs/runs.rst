@@ -180,6 +180,60 @@ give.
      - 0
      - 95,822
      - 13,670
+   * - gate-1
+     - GDS, flow
+     - +47.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 96,261
+     - -
+   * - gate-2
+     - GDS, flow
+     - +20.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 95,580
+     - -
+   * - gate-3
+     - GDS, flow
+     - +54.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 95,361
+     - -
+   * - gate-4
+     - GDS, flow
+     - +21.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 95,523
+     - -
+   * - gate-5
+     - GDS, flow
+     - +34.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 95,086
+     - -
+   * - gate-6
+     - GDS, flow
+     - +22.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - -
+     - -
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires estimated by
 fan-out. Layout slacks are the flow's own until route-2; eco-1's are the sign-off's, extracted.
@@ -191,7 +245,8 @@ trial of the stage margins at 0 that release-4 then built from a clean checkout
 margins that the release runs build with (``stage_guard.rst``, which also holds guard-1 to
 guard-6 on release-4). release-5 was stopped after our clock check missed by 0.2 ps
 (``release.rst``); closure-3 took the fix (``clock_slew.rst``) and wrote the record again, and
-release-6 is release 1.0. idle-power-1 (``idle_power.rst``) and handoff-1 (``handoff.rst``) read
+release-6 is release 1.0. gate-1 to gate-6 built the clock-gated RTL of release 1.1 and settled
+how the gated SRAM clocks join the tree (``power.rst``). idle-power-1 (``idle_power.rst``) and handoff-1 (``handoff.rst``) read
 release-4's layout and views again. The RC fits and
 checks on the release-2 layout (rc-fit-1, rc-fit-2, rc-check-2) are in ``rc.rst``. The records
 are in this folder, one file for each run or group of runs.
