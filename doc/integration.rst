@@ -15,21 +15,47 @@ time and power the block. The ports, message formats, handshakes and resets are 
 
 Every figure names the run that made it and the report that holds it:
 
+* **release-7** is the run of release 1.1, ``make signoff`` on a clean checkout of commit
+  83d992a. It builds the block from the RTL to GDS with the ECO stage, writes the hand-off
+  views, and then runs the whole sign-off, the scan shift and reset simulations, our own layout
+  checks on the sign-off's parasitics and the hand-off check. Its figures come from the
+  sign-off's ``report.json`` (named by key below), from the sign-off's own reports (the
+  ``power``, ``ir``, ``timing`` and ``activity`` folders) and from the flow's final report.
 * **release-6** is the run of release 1.0, ``make signoff`` on a clean checkout of commit
-  a022569. It built the block from the RTL to GDS with the ECO stage, wrote the hand-off views,
-  and then ran the whole sign-off, the scan shift and reset simulations and our own layout
-  checks on the sign-off's parasitics. Its figures come from the sign-off's ``report.json``
-  (named by key below), from the FIGURE lines of the own checks and from the log of ``make
-  signoff``.
+  a022569, on the layout before the clock gating of release 1.1. Figures of our own checks
+  that are marked release-6 come from its FIGURE lines and from the log of ``make signoff``.
 * **handoff-4** is ``make handoff`` on release-6's final layout with the hand-off SPEF
   extracted by OpenROAD, followed by the hand-off check, ``make check-handoff-views``, which
-  loads the views as the chip loads them. The hand-off views and their figures below are
-  handoff-4's. Release-6's own views carried the router's extraction, and their hand-off check
+  loads the views as the chip loads them. Figures marked handoff-4 are those of release 1.0's
+  layout. Release-6's own views carried the router's extraction, and their hand-off check
   (handoff-3 in the run records) ran beside the later steps of ``make signoff`` (see What was
   run).
 
 Figures that rest on the SRAMs' typical-only timing view, or on their power (see SRAM power),
 are marked *estimate*.
+
+Release 1.1
+===========
+
+Release 1.1 puts every register group that loads only on an event, and every SRAM clock pin,
+behind a clock gate inside the block (*Orpiment-KSE plan*, section Clock gating). For the chip
+this means:
+
+* The gates are internal. The ports, their clocks and budgets, the outline and every signal
+  and supply pin are those of release 1.0 (the pins of release-7's final DEF equal
+  release-6's), so the chip's connections do not change.
+* The workload's power fell from 89.0 mW on release-6 to 66.7 mW on release-7 (``power_mw``),
+  mostly in the SRAMs, because the SRAM models charge their clock energy only when their clock
+  pin toggles (see SRAM power). The static drop fell with it.
+* The event input register and the event FIFO entries are now clocked behind gates, so the
+  mean ``os_clk`` arrival at SS rose by 63 ps from release-6 to release-7
+  (``clock_arrival_os_clk_func_SS_ns``, see Insertion delay and slew).
+* The sign-off's setup slack at SS fell from +77.2 ps on release-6 to +30.8 ps on release-7
+  (``setup_slack_ns``), and its worst path now starts at an ``ingress_data`` input (see Timing
+  on the hand-off views).
+* The hand-off's timing models, netlist and SPEF are release 1.1's, written from release-7's
+  layout. The SPEF is OpenROAD's extraction, as the sign-off extracts, where release 1.0's
+  views carried the router's.
 
 Hand-off views
 ==============
@@ -40,7 +66,8 @@ session with several corners puts the slow clock-to-output into every view. Open
 extracts the corner's SPEF from the final DEF, and the router then writes the corner's timing
 model from that SPEF. The constraints that the views are written from leave out
 ``set_driving_cell``, since the timing model would otherwise count the driver of each input
-into every arc.
+into every arc. Release 1.1's views are written in this way by release-7 from its own final
+layout, so the netlist, the timing models and the SPEF hold the clock gates of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +91,8 @@ into every arc.
    * - Netlist
      - ``kse.v``
      - all
-     - The final netlist with the scan chains stitched: 95,822 standard cells and the
-       eight SRAMs (``placed_cells``, release-6). Tap and filler cells are not in it.
+     - The final netlist with the scan chains stitched: 95,121 standard cells and the
+       eight SRAMs (``placed_cells``, release-7). Tap and filler cells are not in it.
    * - Timing model
      - ``kse_slow.lib``, ``kse_typical.lib``, ``kse_fast.lib``
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, in mode ``func`` only
@@ -74,26 +101,27 @@ into every arc.
        output, early and late), the clock-tree insertion of both clocks and a minimum
        period. It has no OCV derate, which the chip applies, no power data and no shift
        mode. The SRAMs' timing at every corner is their typical view with a 10% derate,
-       so the minimum period is an estimate (no port arc passes through an SRAM). At SS it
-       gives ``core_clk`` 896.4 ps and ``os_clk`` 730.5 ps (handoff-4,
+       so the minimum period is an estimate (no port arc passes through an SRAM). On release
+       1.0's layout it gave ``core_clk`` 896.4 ps and ``os_clk`` 730.5 ps at SS (handoff-4,
        ``minimum_period`` arcs of ``kse_slow.lib``).
    * - Parasitics
      - ``kse_slow.spef``, ``kse_typical.spef``, ``kse_fast.spef``
      - SS, TT, FF
      - OpenROAD's extraction of the final DEF with the platform's rules, coupling included,
        and the RC set's via resistances, which is how the sign-off extracts. The rules have
-       one RC corner, so the three files are equal. They carry 118.47 pF of wire
-       capacitance, the sign-off's figure (``wire_capacitance_SS_pf``, release-6), and past
-       the date in the header each equals the sign-off's SPEF of its corner (handoff-4). The
-       router's extraction, which release-6's own views carried, read 129.73 pF.
+       one RC corner, so the three files are equal. The sign-off's extraction of release-7
+       holds 121.33 pF of wire capacitance (``wire_capacitance_SS_pf``). On release 1.0's
+       layout each hand-off file equalled the sign-off's SPEF of its corner past the date in
+       the header (handoff-4). The router's extraction, which release-6's own views carried,
+       read 129.73 pF there against the sign-off's 118.47 pF.
    * - Constraints
      - ``kse_func.sdc``, ``kse_shift.sdc``
      - ``func``, ``shift``
      - ``write_sdc`` of each mode's constraints as read in a session of the slow corner.
        Port delays refer to a register clock pin near the mean clock arrival
        (``-reference_pin``), and no input has a driving cell. The shift copy holds the
-       select pins (``SE``) of the 15,992 scan flops at 1 and leaves ``scan_en`` free with
-       its port delays (see Scan).
+       select pins (``SE``) of every scan flop at 1 (15,992 on release-6) and leaves
+       ``scan_en`` free with its port delays (see Scan).
 
 Timing on the hand-off views
 ----------------------------
@@ -111,66 +139,71 @@ annotated (38 drivers without parasitics, none with a load), and no endpoint was
    :widths: 20 20 20 20 20
 
    * - Corner, mode
-     - Setup, hand-off views
-     - Hold, hand-off views
      - Setup, sign-off
      - Hold, sign-off
+     - Setup, hand-off views
+     - Hold, hand-off views
    * - SS, ``func``
-     - +77.1 ps
-     - +10.2 ps
-     - +77.2 ps
-     - +24.0 ps
+     - +30.8 ps
+     - +28.5 ps
+     - +31.6 ps
+     - +26.2 ps
    * - SS, ``shift``
-     - +537.6 ps
-     - +10.2 ps
-     - +537.6 ps
-     - +24.0 ps
+     - +534.9 ps
+     - +28.5 ps
+     - +534.9 ps
+     - +26.2 ps
    * - TT, ``func``
-     - +223.6 ps
-     - +11.1 ps
-     - +216.7 ps
-     - +16.0 ps
+     - +182.0 ps
+     - +19.9 ps
+     - +186.7 ps
+     - +13.6 ps
    * - TT, ``shift``
-     - +686.5 ps
-     - +11.1 ps
-     - +686.5 ps
-     - +16.0 ps
+     - +684.6 ps
+     - +19.9 ps
+     - +684.6 ps
+     - +13.6 ps
    * - FF, ``func``
-     - +279.0 ps
+     - +245.8 ps
+     - +9.5 ps
+     - +247.0 ps
      - +9.1 ps
-     - +275.8 ps
-     - +10.0 ps
    * - FF, ``shift``
-     - +766.0 ps
+     - +762.4 ps
+     - +9.5 ps
+     - +762.4 ps
      - +9.1 ps
-     - +766.0 ps
-     - +10.0 ps
 
-The views' figures are handoff-4's (``setup_slack_ps_SS_func`` and the like). The sign-off's
-figures are release-6's, with the sign-off's extraction and a BUFx4 driving every input
-(``setup_slack_func_SS_ns`` and the like). The setup figures include paths into and out of the
-SRAMs and are estimates. The views carry the sign-off's parasitics, so setup on them is within
-0.1 ps of the sign-off's at SS and equal in ``shift``. At TT and FF the views' worst setup path
-in ``func`` starts at the input ``egress_ready``, which they give an ideal edge, and they read
-6.9 and 3.2 ps above the sign-off. The flow's own final report of the ECO run times the
-router's extraction and read +66.3 ps at SS (``6_finish.rpt`` of release-6), as did the views
-of release-6, which carried that extraction.
+The sign-off's figures are release-7's, with the sign-off's extraction and a BUFx4 driving
+every input (``setup_slack_func_SS_ns`` and the like). The views' figures are release-7's own
+hand-off check (``setup_slack_ps_SS_func`` and the like), with the views' SPEF, which is the
+sign-off's extraction. Setup on the views came within 0.8 ps of the sign-off at SS and equal in
+``shift``. At TT and FF their worst setup path in ``func`` starts at the input ``egress_ready``,
+which they give an ideal edge, and reads 4.7 and 1.2 ps above the sign-off. The setup figures
+include paths into and out of the SRAMs and are estimates.
 
-With a BUFx4 on every input, the sign-off's worst hold paths on release-6 lie inside the block
-at every corner (at FF ``u_event_cdc.input_data[32]`` into the scan input of
-``u_event_cdc.memory[6][54]``, +10.0 ps). The hand-off SDC gives the inputs an ideal edge, so on
-the views the worst hold path is an ``ingress_data`` port into its L0 register at every corner
-(``ingress_data[253]`` at FF, +9.1 ps). The chip's own driver and wire on the ingress port add
-to that margin.
+On release-7 the sign-off's worst setup path at SS runs from the input ``ingress_data[253]``
+to ``u_ingress.ingress_ready`` (+30.8 ps), and at TT and FF it starts at the input
+``egress_ready`` (``timing/func/*/setup.rpt``). The SS path takes the full 390 ps of external
+delay and the BUFx4 driver, so a weaker driver or a longer wire on ``ingress_data`` comes out
+of these 30.8 ps. The flow's own final report of the ECO run times the router's extraction and
+read +22.8 ps at SS (``6_finish.rpt`` of release-7).
+
+With a BUFx4 on every input, the sign-off's worst hold paths on release-7 lie inside the block
+at every corner (at FF ``u_descriptor_pipe.g_stage[1].data[3]`` into the scan input of
+``u_descriptor_pipe.g_stage[3].data[149]``, +9.5 ps, ``timing/func/FF/hold.rpt``). The
+hand-off SDC gives the inputs an ideal edge, so on the views the worst hold path at FF is an
+``ingress_data`` port into its L0 register (+9.1 ps on release-7, as on handoff-4). The chip's own driver and wire on the ingress port add to that margin.
 
 Abstract
 ========
 
 The outline is 155.466 um (north and south) by 217.620 um (west and east), 33,833 um2, with
-the core 2.16 um inside it on every side (``die_width_um``, ``die_height_um``, release-6).
+the core 2.16 um inside it on every side (``die_width_um``, ``die_height_um``, release-7).
 Every signal pin is a 0.024 x 0.084 um shape on the outline, on M4 on the west and east
 edges and on M5 on the north and south edges. Coordinates below are from the block's
-lower-left corner, from release-6's ``kse.lef``.
+lower-left corner, from release-6's ``kse.lef``. Release-7's final DEF places every pin at the
+same point.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +264,8 @@ Layers
        VSS pins
      - only the chip's supply straps on the block's M9 pins
 
-Routed signal wire per layer at release-6 (``wire_length_M2_um`` to ``wire_length_M9_um``):
-M2 117.7 mm, M3 183.9 mm, M4 155.9 mm, M5 119.5 mm, M6 96.1 mm, M7 60.0 mm, and none on M1,
+Routed signal wire per layer at release-7 (``wire_length_M2_um`` to ``wire_length_M9_um``):
+M2 115.3 mm, M3 188.7 mm, M4 155.1 mm, M5 124.5 mm, M6 98.3 mm, M7 63.3 mm, and none on M1,
 M8 and M9.
 
 The abstract obstructs the whole outline on M1 to M9 and on the threshold-voltage implant
@@ -249,7 +282,7 @@ running from y = 2.151 to 215.469 um. VSS stripes start at x = 3.36 um and VDD s
 x = 6.56 um, each repeating every 10.8 um. Inside the block they join the M8 straps, which
 join M7, M6, M5 and the rails below. The M5 straps over the SRAMs lie on the same tracks as
 the core's, and every SRAM pin edge lies in a gap between two strap pairs, so no strap is cut
-beside an SRAM. On release-6 the nearest strap lay 0.632 um from a pin edge (the grid step's
+beside an SRAM. On release-7 the nearest strap lay 0.632 um from a pin edge (the grid step's
 line in the log of ``make signoff``).
 
 The chip connects its grid only through these pins. Its M9 straps must land on the
@@ -266,6 +299,13 @@ Both clocks enter at ports, ``core_clk`` on the west edge (969.697 ps, 1031.25 M
 every crossing between them is inside the block. In mode ``shift`` both run at 10 ns. The
 ``core_clk`` root and its gated groups sit at the die centre, and ``os_clk`` has a small tree
 at the north edge centre.
+
+Every register group that loads only on an event, and every SRAM clock pin, has its own clock
+gate inside the block. A gate of more than 64 registers stands beside the ``core_clk`` root,
+and a smaller one beside its group. The tree script attaches each SRAM's gate to the tree so
+that the macro is clocked at the registers' level. The gates make no difference at the ports.
+The chip drives ``core_clk`` and ``os_clk`` as before, and ``scan_en`` opens every gate in a
+shift.
 
 Both modes' constraints limit the slew at every pin of either tree to 70 ps
 (``set_max_transition -clock_path 70``), and the hand-off SDC keeps the limit. *Orpiment-KSE
@@ -289,54 +329,55 @@ each clock pin, so a chip-level timer reads it from the model.
      - FF
      - Run and source
    * - ``core_clk``, register and SRAM clock pins, earliest to latest
-     - 280.0 to 308.3 ps
-     - 199.7 to 228.9 ps
-     - 154.5 to 185.1 ps
-     - release-6, own clock-tree check (``clock_insertion_ps_*_func`` and its INFO lines): late
+     - 256.0 to 318.9 ps
+     - 185.8 to 237.0 ps
+     - 146.0 to 191.8 ps
+     - release-7, own clock-tree check (``clock_insertion_ps_*_func`` and its INFO lines): late
        arrival, with the sign-off's SPEF, a BUFx4 driving the port and 5% OCV
    * - ``core_clk`` skew
-     - 28.3 ps
-     - 29.2 ps
-     - 30.7 ps
-     - release-6, own clock-tree check (``clock_skew_ps_*_func``)
+     - 63.8 ps
+     - 51.8 ps
+     - 45.2 ps
+     - release-7, own clock-tree check (``clock_skew_ps_*_func``)
    * - Worst slew at a pin of either tree, limit 70 ps
-     - 59.5 ps
-     - 52.7 ps
-     - 49.4 ps
-     - release-6, own clock-tree check (``clock_slew_ps_*_func``)
+     - 74.0 ps (miss)
+     - 62.8 ps
+     - 59.0 ps
+     - release-7, own clock-tree check (``clock_slew_ps_*_func``)
    * - ``core_clk`` mean arrival at the port registers
-     - 268.8 ps
-     - 195.0 ps
-     - 153.3 ps
-     - release-6, sign-off (``clock_arrival_core_clk_func_*_ns``)
+     - 264.4 ps
+     - 192.1 ps
+     - 151.5 ps
+     - release-7, sign-off (``clock_arrival_core_clk_func_*_ns``)
    * - ``os_clk`` mean arrival
-     - 99.5 ps
-     - 69.9 ps
-     - 54.1 ps
-     - release-6, sign-off (``clock_arrival_os_clk_func_*_ns``)
+     - 162.5 ps
+     - 121.1 ps
+     - 97.6 ps
+     - release-7, sign-off (``clock_arrival_os_clk_func_*_ns``)
    * - ``core_clk`` on the hand-off views, earliest early to latest late arrival
-     - 205.5 to 274.5 ps
-     - 151.6 to 209.2 ps
-     - 120.8 to 173.0 ps
-     - handoff-4, hand-off check (``clock_arrival_ps_core_clk_*_func``), no driver, 5% OCV
+     - 185.8 to 285.7 ps
+     - 139.7 to 217.7 ps
+     - 114.2 to 179.9 ps
+     - release-7, hand-off check (``clock_arrival_ps_core_clk_*_func``), no driver, 5% OCV
    * - ``os_clk``, the same
-     - 51.9 to 81.1 ps
-     - 39.7 to 59.6 ps
-     - 32.7 to 48.0 ps
-     - handoff-4, hand-off check (``clock_arrival_ps_os_clk_*_func``)
+     - 139.5 to 171.0 ps
+     - 105.0 to 128.2 ps
+     - 85.2 to 103.6 ps
+     - release-7, hand-off check (``clock_arrival_ps_os_clk_*_func``)
 
-The figures are the same in both modes, because ``scan_en`` changes no clock path. With a
-rising edge of zero slew at the port, the timing model's clock-tree arcs give 216.3 to 261.4 ps
-for ``core_clk`` and 54.6 to 77.2 ps for ``os_clk`` at SS (handoff-4, ``kse_slow.lib``), before
-the chip's OCV. The latest ``core_clk`` pin is an SRAM clock pin (shadow bank 1 at SS and TT,
-shadow bank 0 at FF), so the insertion rests in part on the SRAMs' typical view. The own check
-drives the port with a BUFx4, which the hand-off SDC leaves out, so a chip that drives
+The figures are the same in both modes, because ``scan_en`` changes no clock path. On
+release-7 the latest ``core_clk`` pin is a register of the compile walk and the earliest an SRAM
+clock pin (the low trader table), so the insertion rests in part on the SRAMs' typical view.
+The mean ``os_clk`` arrival of release-7 lies 63 ps above release-6's 99.5 ps at SS, because
+the event input register and the FIFO entries are now clocked through their gates. The own
+check drives the port with a BUFx4, which the hand-off SDC leaves out, so a chip that drives
 ``core_clk`` with a weaker buffer or a longer wire sees more.
 
-The own clock-tree check judges every tree pin at each corner and mode. On release-6 all six
-runs passed, and the worst of the 17,068 tree pins was the clock pin of shadow bank 0 in every
-run. The sign-off's own clock slew, at the register clock pins at TT, was 42.4 ps against 60 ps
-(release-6, ``clock_slew_ps``).
+The own clock-tree check judges every tree pin at each corner and mode. On release-7 it passed
+at TT and FF and missed at SS in both modes: the worst of the 17,295 tree pins read 74.0 ps, at
+the input of the copy that feeds shadow bank 3's clock gate, against the 70 ps limit. This stays
+open in the project (``signoff/pending``). The sign-off's own clock slew, at the register clock
+pins at TT, was 43.6 ps against 60 ps (release-7, ``clock_slew_ps``).
 
 Port budgets
 ------------
@@ -389,7 +430,7 @@ everywhere. *Orpiment-KSE plan*, section Port budgets, derives the time left ins
 
 The driver and load are the sign-off's (``[[timing.port]]`` of the sign-off configuration).
 The hand-off SDC keeps the 4 fF loads and drops the driver. The sign-off's port skew, the
-spread of clock arrival over the port registers, was 8.8 ps at release-6
+spread of clock arrival over the port registers, was 20.6 ps at release-7
 (``port_skew_ns``).
 
 Scan
@@ -422,10 +463,10 @@ and every clock gate's test enable, so a shift opens every gate. Shift runs at 1
      - 596
      - same polarity
 
-The chains hold 15,992 flops. Figures from release-6's scan shift simulation of the final
-netlist (``SCAN CHAIN`` lines of ``make scan-shift``), which shifted every chain with each clock
-alone and with both together, without a mismatch. The RTL ties ``scan_out`` low, so only the
-stitched netlist has the chains.
+The chains held 15,992 flops on release-6. The figures are from release-6's scan shift
+simulation of the final netlist (``SCAN CHAIN`` lines of ``make scan-shift``), which shifted
+every chain with each clock alone and with both together, without a mismatch. The RTL ties
+``scan_out`` low, so only the stitched netlist has the chains.
 
 The block's own shift constraints hold ``scan_en`` at 1. A timer then sees a constant on every
 clock gate's test enable and passes no clock edge through the gates, which leaves every gated
@@ -462,30 +503,33 @@ Power
      - Value
      - Run and source
    * - Workload, whole block, TT
-     - 89.0 mW (*estimate*)
-     - release-6, sign-off power on the bench workload (``power_mw``)
+     - 66.7 mW (*estimate*)
+     - release-7, sign-off power on the bench workload (``power_mw``)
    * - of which in the eight SRAMs, counted twice (see SRAM power)
-     - 66.4 mW (*estimate*)
-     - release-6, sign-off (``macro_power_mw``)
+     - 45.9 mW (*estimate*)
+     - release-7, sign-off (``macro_power_mw``)
    * - Standard cells, workload
-     - 22.7 mW
-     - release-6, sign-off (``power_mw`` less ``macro_power_mw``)
+     - 20.7 mW
+     - release-7, sign-off (``power_mw`` less ``macro_power_mw``)
    * - of which in the clock network, as the sign-off groups it
-     - 5.33 mW
-     - release-6, sign-off (``clock_power_mw``)
+     - 4.87 mW
+     - release-7, sign-off (``clock_power_mw``)
    * - Standard cells, idle (links up, no orders, no sweep)
-     - 3.26 mW, 14.28% of the workload's 22.85 mW
-     - release-6, own idle-power check (``idle_cell_power_mw``, ``idle_power_ratio_pct``)
+     - 1.42 mW, 6.77% of the workload's 20.95 mW
+     - release-7, own idle-power check (``idle_cell_power_mw``, ``idle_power_ratio_pct``)
    * - Leakage, whole block
-     - 1.09 mW, of which 1.03 mW in the SRAMs' models
-     - release-6, sign-off (``leakage_power_mw``, ``power/instances.tsv``)
+     - 1.07 mW, of which 1.03 mW in the SRAMs' models
+     - release-7, sign-off (``leakage_power_mw``, ``power/instances.tsv``)
 
-The chip's four instances draw about 356 mW under the workload, with the SRAMs counted twice.
+The chip's four instances draw about 267 mW under the workload, with the SRAMs counted twice.
 The requirement holds the standard cells' idle power to 15% of their workload power. Our
 idle-power check measures it on the final netlist and splits it into the clock tree before and
 behind the gates, the ungated and gated registers and the other logic. On release-6 the 1,306
-ungated core registers took 50.6% of the idle standard-cell power and the core tree before the
-gates 29.4%, and the margin to 15% was 0.16 mW. The SRAMs' idle power is not measured.
+ungated core registers took 50.6% of the idle standard-cell power and the margin to 15% was
+0.16 mW. Release 1.1 puts all but 272 of them behind gates and gates the SRAM clocks, and on
+release-7 the idle figure is 6.77%. The SRAM models then draw 1.04 mW at idle and 13.93 mW in
+the workload, against 34.3 mW in both on release-6 (the check's INFO lines); the sign-off itself
+reads no idle run.
 
 SRAM power
 ----------
@@ -494,64 +538,87 @@ The sign-off counts the power of each SRAM twice. It takes the power that the SR
 Liberty model gives under the workload's activity, and then adds the 4 mW of the sign-off
 configuration (``macro_mw`` of each SRAM type in ``[power]``), which it adds to every instance
 of the macro rather than putting in place of the model. The specification means 4 mW as the
-whole power of an SRAM accessed every cycle, so the SRAMs carry about twice the power that it
-assumes.
+whole power of an SRAM accessed every cycle, so the SRAMs carry more power than it assumes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 14 14 10 14
+   :widths: 28 12 12 12 12 10 14
 
    * - Instances
+     - Clock pins active
      - Model, internal
      - Model, leakage
      - Model, total
      - Added
      - Counted
-   * - ``u_lookup.u_firm_table``, ``u_group_table``, ``u_trader_table_low`` and
-       ``u_trader_table_high`` (fakeregfile_128x64), each
-     - 5.547 to 5.549 mW
+   * - ``u_lookup.u_firm_table`` and ``u_group_table`` (fakeregfile_128x64), each
+     - read 89.3%, write 22.7%
+     - 3.105 mW
      - 0.129 mW
-     - 5.677 to 5.679 mW
+     - 3.236 mW
      - 4.0 mW
-     - 9.677 to 9.679 mW
+     - 7.236 mW
+   * - ``u_lookup.u_trader_table_low`` (fakeregfile_128x64)
+     - read 80.5%, write 22.7%
+     - 2.863 mW
+     - 0.129 mW
+     - 2.992 mW
+     - 4.0 mW
+     - 6.992 mW
+   * - ``u_lookup.u_trader_table_high`` (fakeregfile_128x64)
+     - read 8.8%, write 22.7%
+     - 0.875 mW
+     - 0.129 mW
+     - 1.004 mW
+     - 4.0 mW
+     - 5.004 mW
    * - ``u_shadow.u_ram.u_shadow_bank0`` to ``u_shadow_bank3`` (fakeram_256x64), each
-     - 2.779 mW
+     - 26.3 to 26.4%
+     - 0.736 to 0.737 mW
      - 0.129 mW
-     - 2.909 to 2.911 mW
+     - 0.867 to 0.870 mW
      - 4.0 mW
-     - 6.909 to 6.911 mW
+     - 4.867 to 4.870 mW
    * - All eight
-     - 33.31 mW
+     -
+     - 12.90 mW
      - 1.03 mW
-     - 34.35 mW
+     - 13.94 mW
      - 32.0 mW
-     - 66.35 mW
+     - 45.94 mW
 
-The model figures are release-6's, from the sign-off power step's report of each instance
-(``power/instances.tsv``), and the model total includes at most 3.4 uW of switching power on
-an SRAM's outputs. The added 4 mW is the sign-off configuration's. Their sum is exactly the
-sign-off's ``macro_power_mw`` of release-6 (66.35 mW).
+The model figures are release-7's, from the sign-off power step's report of each instance
+(``power/instances.tsv``), and the model total includes at most 3.8 uW of switching power on
+an SRAM's outputs. A clock pin's share of active cycles is its toggle rate in the power step's
+activity (``activity/activity.tcl``) over the two edges of every core clock cycle. The added
+4 mW is the sign-off configuration's. Their sum is exactly the sign-off's ``macro_power_mw`` of
+release-7 (45.94 mW).
 
 Nearly all of a model's power is clock energy. The kit's models charge 1.345 pJ at every rising
-and every falling edge of each clock pin, whether or not the SRAM is accessed, and the workload
-toggles every SRAM clock pin at the full core clock rate (the power step's activity). That gives
-2.77 mW for each clock pin, one on a shadow bank and two (read and write) on a table. The rest
-is the models' leakage of 128.9 uW each and a few microwatts on the other pins.
+and every falling edge of each clock pin, whether or not the SRAM is accessed, which gives
+2.77 mW for a pin that toggles at the full core clock rate. In release 1.0 every SRAM clock pin
+did so, and the models drew 34.35 mW (release-6, ``power/instances.tsv``). In release 1.1 each
+pin has a gate whose enable is the access itself. A table's read pin toggles only in a cycle
+that looks up a NEW order in it (the two trader tables split on the trader's top bit), its
+write pin only in the compile walk, and a shadow bank's pin only when the bank is read or
+written. The models' power therefore fell to 13.94 mW on release-7, and the block's from
+89.0 to 66.7 mW (``power_mw``). The rest of a model's power is its leakage of 128.9 uW and a
+few microwatts on the other pins.
 
 The block's other figures include the doubled SRAM power in the same way:
 
-* The 89.0 mW of the whole block (``power_mw``) is 22.66 mW of standard cells, 34.35 mW of the
-  SRAM models and 32.0 mW added. The sign-off's internal power (48.15 mW) holds the models'
-  33.31 mW, and its leakage (1.09 mW) the models' 1.03 mW.
+* The 66.7 mW of the whole block (``power_mw``) is 20.74 mW of standard cells, 13.94 mW of the
+  SRAM models and 32.0 mW added. The sign-off's internal power (26.32 mW) holds the models'
+  12.90 mW, and its leakage (1.07 mW) the models' 1.03 mW.
 * The static drop was computed with the doubled SRAM current. The drop step gives every instance
-  the power of the power step, 89.01 mW in all, with 9.68 mW on each table and 6.91 mW on each
-  shadow bank (release-6, ``ir/VDD.tcl`` and ``ir/VSS.tcl``, and ``Total power : 8.90e-02 W`` in
-  both drop logs). The worst drop of both rails lies at a table, the instances that draw the
-  most.
+  the power of the power step, 66.68 mW in all, with 5.00 to 7.24 mW on each table and 4.87 mW
+  on each shadow bank (release-7, ``ir/VDD.tcl`` and ``ir/VSS.tcl``, and ``Total power :
+  6.67e-02 W`` in both drop logs). The worst drop of VSS lies at the group table, and that of
+  VDD at a clock buffer of the ingress registers beside it.
 
-Counted once, with either the models alone or 4 mW alone, the block would draw 57.0 or 54.7 mW.
+Counted once, with either the models alone or 4 mW alone, the block would draw 34.7 or 52.7 mW.
 These are sums from the same report, not runs. The drop was not run again with a single count,
-so how far the 1.36% and 1.39% would fall is not known. The figures as signed off are on the
+so how far the 1.05% and 0.98% would fall is not known. The figures as signed off are on the
 safe side of the specification's 4 mW for each SRAM.
 
 Static IR drop
@@ -570,17 +637,18 @@ the block leaves of the total.
      - Left of 2%
      - Run and source
    * - VDD
-     - 9.55 mV, 1.36%
-     - 4.5 mV, 0.64%
-     - release-6, sign-off ir, at the group table (*estimate*)
+     - 7.34 mV, 1.05%
+     - 6.7 mV, 0.95%
+     - release-7, sign-off ir (``ir_drop_mv``, ``ir/VDD.voltage.csv``), at a clock buffer of
+       the ingress registers beside the group table (*estimate*)
    * - VSS
-     - 9.76 mV, 1.39%
-     - 4.2 mV, 0.61%
-     - release-6, sign-off ir (``ir_drop_mv``), at the high trader table (*estimate*)
+     - 6.85 mV, 0.98%
+     - 7.1 mV, 1.02%
+     - release-7, sign-off ir (``ir/VSS.voltage.csv``), at the group table (*estimate*)
 
 The sign-off states the drop as a share of 0.70 V, the supply of the typical corner at which
 it computes the power, so 2% is 14.0 mV there. At the slow corner's 0.63 V the same 2% is 12.6
-mV, and the chip's grid then has 3.1 mV on VDD and 2.8 mV on VSS. The block takes its measured
+mV, and the chip's grid then has 5.3 mV on VDD and 5.7 mV on VSS. The block takes its measured
 drop as its share, and the chip's budget at each instance is the rest. The drop rests on the
 workload's power, with each SRAM at its model's power plus 4 mW (see SRAM power), so it is
 an estimate and a pessimistic one.
@@ -631,13 +699,24 @@ everything else keeps to OpenROAD's commands and variables.
      - ``make gds handoff``
 
 The flow's final report times each input of a gate on its own, as the sign-off's timer does,
-so that its post-route slack can be held to the sign-off's. On release-6 the flow's final
-figure was +66.3 ps (``6_finish.rpt`` of the ECO run) against the sign-off's +77.2 ps. The stage
-guard judges that gap against 20 ps and passed at 10.85 ps (``setup_estimate_error_ps``).
+so that its post-route slack can be held to the sign-off's. On release-7 the flow's final
+figure was +22.8 ps (``6_finish.rpt`` of the ECO run) against the sign-off's +30.8 ps
+(``setup_slack_ns``). The stage guard judges that gap against 20 ps, and on release-7 it passed
+at 8.03 ps (``setup_estimate_error_ps``).
 
 What was run
 ============
 
+* release-7: ``make signoff`` on a clean checkout of commit 83d992a. The sign-off gave ``SIGNOFF
+  PASS kse: 29 passed`` with the record compared (17 of 17). The scan shift passed on all 16
+  chains (15,999 flops), and the four-state reset runs on the RTL and the synthesis netlist with
+  three seeds each. Our clock-tree check passed insertion and skew at SS, TT and FF in both
+  modes and slew at TT and FF, and missed slew at SS (74.0 ps against 70). The starting
+  utilization (52.53%), the SLVT share (1.71%) and the idle power (6.77%) passed. The RC
+  correlation (65.99%, a miss), the stage guard (8.03 ps), the hand-off check at all six corners
+  and modes, the proof and the watched mutant runs also ran beside ``make signoff`` on the same
+  build and sign-off parasitics, each with its bad case. ``signoff run --release`` on the same
+  build gave ``SIGNOFF PASS kse: 29 passed``.
 * release-6: ``make signoff`` on the release build. The sign-off gave ``SIGNOFF PASS kse: 29
   passed`` (not applicable: frozen, antenna, rebuilt, levels, faults), and its record check
   passed 17 of 17 figures against the record written from closure-3. The scan shift passed on
@@ -666,20 +745,24 @@ Open items
 ==========
 
 * **RC correlation.** The target is 90% of the nets over 20 um within 10% of extraction, and
-  no layout measured so far has met it. Release-6 put 67.72% of them within 10%
-  (``rc_within_10pct_share``). Most misses come from each net's coupling to its neighbours, which no value per layer
-  and micron can follow, so the RC set handed on does not meet its target.
+  no layout measured so far has met it. Release-7 put 65.99% of them within 10% (67.72% on
+  release-6, ``rc_within_10pct_share``). Most misses come from each net's coupling to its
+  neighbours, which no value per layer and micron can follow, so the RC set handed on does not
+  meet its target.
+* **Clock-tree slew at SS.** Our clock-tree check read 74.0 ps at SS on release-7 against the
+  70 ps clock-path limit of the constraints, at the input of a copy that feeds shadow bank 3's
+  clock gate. The sign-off's clock checks pass, and the views carry the tree as it is.
 * **One RC corner.** The platform's extraction rules have a single corner, so the three
   hand-off SPEF files are equal, as the sign-off's are, and the wires do not change with the
   corner.
 * **Hold at the ingress port with an ideal driver.** The worst hold path on the hand-off views
-  runs from an ``ingress_data`` port at every corner (+9.1 ps at FF on handoff-4), because the
-  hand-off SDC has no driving cell. With a BUFx4 the sign-off's worst hold paths of release-6
-  lie inside the block (+10.0 ps at FF).
+  runs from an ``ingress_data`` port at every corner (+9.1 ps at FF on release-7), because the
+  hand-off SDC has no driving cell. With a BUFx4 the sign-off's worst hold paths of release-7
+  lie inside the block (+9.5 ps at FF, ``hold_slack_func_FF_ns``).
 * **SRAM figures are estimates.** The SRAMs have a typical view only, taken at every corner
   with a 10% derate, and their power rests on their kit models and the sign-off's per-SRAM
-  figure. The sign-off reports 66.4 mW in the SRAMs (release-6, ``macro_power_mw``), where
-  eight SRAMs at 4 mW give 32 mW, because it adds the 4 mW to each model's own 2.9 or 5.7 mW
+  figure. The sign-off reports 45.9 mW in the SRAMs (release-7, ``macro_power_mw``), where
+  eight SRAMs at 4 mW give 32 mW, because it adds the 4 mW to each model's own 0.9 to 3.2 mW
   (see SRAM power). Power and the static drop are therefore pessimistic.
 * **SRAM cells empty in the GDS.** The kit's SRAMs have no layout, so the chip's merge must
   supply their cells or accept them empty.

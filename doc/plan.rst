@@ -524,7 +524,9 @@ not accessed, and every gate of the section Clock gating holds. What still toggl
 clock tree up to the gates, the gates' own clock pins, and the flops that no gate covers:
 270 on core_clk and 35 on ``os_clk`` in the synthesized netlist, out of about 16,000. They
 are the synchronizers, the gates' enable registers, valid bits, pointers and counts, and the
-credit and status registers, each of which can change in any cycle.
+credit and status registers, each of which can change in any cycle. On release-7 the idle
+figure was 6.77% (1.42 against 20.95 mW, own idle check), and the tree up to the gates took
+almost half of it.
 
 Release 1.0 gated fewer groups. Its layout had 1,306 ungated core_clk flops and 92 on
 ``os_clk``, which took half of the idle standard-cell power, and its twelve SRAM clock pins

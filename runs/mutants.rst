@@ -221,12 +221,47 @@ Report lines
 The sign-off keeps its survivors in each run's ``mutants/mutants.csv`` and in the report's
 notes. ``signoff/pending`` has no mutants row, and none is needed while the check passes.
 
+Release 1.1 (release-7)
+-----------------------
+
+The clock gating of release 1.1 changed the RTL, and the sign-off drew its default mutants
+again on release-7: 28 of 30 in all and 17 of 20 in the control logic (93% and 85%, against 85%
+and 70%). Five survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Survivor
+     - Mutant
+     - Killed by
+   * - 1
+     - ``kse_clock_gate.sv``: test enable inverted at the walk gate of context 0
+     - watched ``idle`` (row ``walk_test_enable``)
+   * - 11
+     - ``kse_event_cdc.sv``: ``read_seen_settled`` stuck at 1 after the flush
+     - proved equal (``make formal``)
+   * - 93
+     - ``kse_sweep_context.sv``: the walk enable stuck at 1
+     - watched ``idle`` (row ``walk_enable``)
+   * - 103
+     - ``kse_window.sv``: ``track_enable`` stuck at 1, a gate new in release 1.1
+     - watched ``idle`` (row ``track_enable``)
+   * - 106
+     - ``kse_shadow.sv``: the state enable's reset term stuck at 1
+     - watched ``idle`` (row ``state_enable``)
+
+``tests/cases/watch_mutants.tsv`` now holds one row for every gate that release 1.1 added, each
+holding that gate's enable at 1, so that a survivor on any new enable already has its test.
+``make watch-mutants`` ran all 20 rows on commit 0f34399 (each watched run failed as it must, in
+32 minutes), and again within ``make signoff`` on release-7.
+
 Not run, and weaknesses
 -----------------------
 
 * The sign-off's mutant count cannot include the watch, since its bench may not reach inside
-  the design. Five mutants are therefore caught only in our own runs, and the sign-off's figures
-  stay at 28 of 30 and 18 of 20 for seed 0.
+  the design. Five mutants were therefore caught only in our own runs on release-6 (28 of 30 and
+  18 of 20 for seed 0), and four on release-7 (28 of 30 and 17 of 20).
 * ``gatesim`` was not run by the sign-off. We built the changed bench on the release-4 final
   netlist as the sign-off's gatesim check had flattened it, and ``idle``, ``install_burst``,
   ``sweep_races`` and ``credits`` passed there from a random start and from all ones. That

@@ -24,9 +24,11 @@ How the runs were made
 ----------------------
 
 Each gate-N run is ``make gds`` at 4 threads from the scripts as they then stood, in a build
-folder of its own. Our clock-tree check and the idle check then read the final DEF with a TT
-SPEF from OpenROAD's extraction with the platform's rules, which gives the sign-off's SPEF
-(``handoff.rst``, handoff-4). The idle check simulates the final netlist in the bench's ``idle``
+folder of its own. Our clock-tree check and the idle check then read the final DEF with a SPEF
+from OpenROAD's extraction with the platform's rules, as the RC correlation extracts. It has the
+sign-off's capacitance but gives the cuts no resistance, which the sign-off and the hand-off
+take from the RC set (``handoff.rst``, handoff-4), so its clock slews read low: 68.6 ps at SS
+on gate-6, where release-7 read 74.0 ps on the same layout. The idle check simulates the final netlist in the bench's ``idle``
 and ``workload`` runs (seed 1) and prices each cell with that activity at TT. The clock-tree
 check ran in the functional mode at SS and FF only. The slacks in the table are the flow's own
 final figures.
@@ -74,7 +76,12 @@ final figures.
        the RTL) and the outline held to the locked 33,833 um2
      - +22.8
      - +10.1
-     - the layout that release 1.1 builds
+     - the layout that release 1.1 builds (release-7)
+   * - gate-7
+     - After release-7: no copy beside a tree cell whose input wire runs over 20 um (not kept)
+     - +55.5
+     - +10.1
+     - SS slew 73.3 ps at a leaf buffer of the window's root gate; SRAM clocks 295 to 329 ps
 
 Cause and fix of the clock misses
 ---------------------------------
@@ -195,6 +202,76 @@ The ungated core registers fell from 1.65 to 0.35 mW and the tree up to the gate
 models' own power at idle falls from 34.32 to 1.05 mW, since the models charge their clock
 energy on every edge of the pin. The workload's standard-cell power fell from 22.85 to
 21.00 mW.
+
+Release run
+-----------
+
+The idle check of release-7 (``make signoff`` on commit 83d992a, the layout of gate-6) read the
+sign-off's TT SPEF, and release-6's is beside it:
+
+.. code-block:: text
+
+   FIGURE idle_cell_power_mw 1.4188
+   FIGURE workload_cell_power_mw 20.9468
+   FIGURE idle_power_ratio_pct 6.77
+   PASS idle standard-cell power 6.77% of the workload's (at most 15%)
+
+.. list-table:: Idle standard-cell power at TT by group, internal plus switching (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - release-6 idle
+     - release-7 idle
+     - release-7 workload
+   * - core_clk tree before the gates
+     - 0.9608 (57 cells)
+     - 0.6602 (54)
+     - 0.6602
+   * - core_clk SRAM clock drivers
+     - 0.2460 (12)
+     - 0.0001 (12, behind the gates)
+     - 0.0860
+   * - core_clk clock gates
+     - 0.0094 (23)
+     - 0.0216 (50)
+     - 0.0809
+   * - core_clk tree behind the gates
+     - 0.0374 (417)
+     - 0.0372 (449)
+     - 3.8317
+   * - core_clk ungated registers
+     - 1.6527 (1,306)
+     - 0.3481 (272)
+     - 0.3792
+   * - core_clk gated registers
+     - 0.0990 (14,090)
+     - 0.1018 (15,124)
+     - 10.0050
+   * - os_clk, all groups
+     - 0.1645
+     - 0.1737
+     - 0.4368
+   * - other logic
+     - 0.0297
+     - 0.0288
+     - 5.4327
+   * - leakage
+     - 0.0643
+     - 0.0474
+     - 0.0420
+   * - standard-cell power
+     - 3.2634
+     - 1.4188
+     - 20.9468
+   * - ratio
+     - 14.28%
+     - 6.77%
+     -
+
+Both targets of release 1.1 are met: the idle figure is 6.77% against 10%, and the workload's
+standard-cell power is 20.95 mW against release-6's 22.85. The SRAM models drew 1.04 mW at idle
+and 13.93 mW in the workload, against 34.32 and 34.35 mW on release-6.
 
 Enable slacks
 -------------
