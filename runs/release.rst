@@ -414,3 +414,104 @@ them on its random cycles alone.
 The final netlist that we checked is the hand-off netlist. Its 95,822 standard-cell instances
 and their connections read the same as in the netlist that the sign-off wrote from the same
 layout, whose SRAM instances list their pins in another order.
+
+
+Release run (release-7), release 1.1
+====================================
+
+release-7 is ``make signoff`` on a clean clone of commit 83d992a (release 1.1: the clock gating
+of commits 0f34399 and 782c370, the hand-off SPEF from the sign-off's extraction, and the
+record of gate-6), in a build folder of its own under ``/var/cache``, with the shared lock beside
+the clone.
+
+The sign-off step gave SIGNOFF PASS with 29 passed and the record compared with
+``runs/signoff.csv`` (17 of 17). The layout was the same as gate-6's, whose record run gave the
+same figures. Setup at SS +30.8 ps (TT +182.0, FF +245.8), hold at FF +9.5 ps (SS +28.5,
+TT +19.9), shift setup at SS +534.9 ps, register clock-pin slew at TT 43.6 ps, workload power
+66.7 mW (45.9 mW in the SRAMs), static drop VDD 1.05% (7.34 mV) and VSS 0.98% (6.85 mV),
+84,861 cells after synthesis and 95,121 placed, mutants 28 of 30 and 17 of 20, coverage 100% of
+lines and 97.59% of branches. The RTL comparison again rests ten points on random cycles:
+
+.. code-block:: text
+
+   note: not a full proof: 10 of 49225 compare points rest on 20000 random cycles (u_window.due_count[0], u_window.due_count[1], u_window.due_count[2] and 7 more)
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The scan shift passed through all 16 chains (15,999 flops), and the four-state reset run on the
+RTL and the synthesized netlist with three seeds each. Our clock-tree check met insertion and
+skew at every corner and mode and the slew limit at TT and FF, and missed it at SS:
+
+.. code-block:: text
+
+   INFO worst clock slew 74.0 ps at u_shadow.u_ram.g_bank_gate[3].u_gate.u_cell_CLK_clock_buffer/A, 17295 tree pins
+   PASS core_clk insertion 318.9 ps (at most 350) at SS func
+   PASS core_clk skew 63.8 ps (at most 80) at SS func
+   FAIL clock slew 74.0 ps (at most 70) at SS func
+   PASS clock slew 62.8 ps (at most 70) at TT func
+   PASS clock slew 59.0 ps (at most 70) at FF func
+   PASS starting utilization 52.53% (52 +- 1)
+   PASS SLVT share 1.71% (at most 32%)
+
+The miss sits on a copy that the tree script placed beside a first-level tree buffer 100 um
+from the root, at the far end of the trunk wire, to feed shadow bank 3's clock gate. Our own
+extraction for the gate runs had given the cuts no resistance and read 68.6 ps at SS on gate-6,
+so the miss was first seen here. gate-7 kept the copies off such cells and read 73.3 ps at a
+leaf buffer of the window's root gate, so the change was not kept (``power.rst``), and the row
+stands in ``signoff/pending``.
+
+As for release-6, the steps that queue behind the idle check's netlist bench also ran beside
+``make signoff`` on the same build and the same sign-off parasitics, each with its bad case,
+writing to a folder of their own:
+
+.. code-block:: text
+
+   FIGURE rc_within_10pct_share 65.99
+   INFO 10453 nets longer than 20 um, 6898 within 10%, 0 without an estimate
+   FAIL 65.99% of nets within 10% (at least 90%)
+   PASS check-rc-correlation RC_DATA=.../bad/rc fails on the bad input
+   INFO post-route estimate 22.80 ps, extracted 30.83 ps
+   PASS extracted worst setup slack within 8.03 ps of the estimate (at most 20)
+   PASS check-stage-guard FLOW_ESTIMATE_REPORT=.../bad/estimate.rpt fails on the bad input
+   PASS hand-off views at every corner and mode
+   PASS -f .../handoff.mk check-handoff-views-SS-func HANDOFF_SPEF_SS=.../net_removed.spef ... fails on the bad input
+   [event_cdc_settled] DONE (PASS, rc=0)
+   [event_cdc_settled] DONE (FAIL, rc=2)      (formal-bad, as it must)
+
+On the hand-off views the functional mode gave setup +31.6 ps at SS, +186.7 at TT and +247.0
+at FF against the sign-off's +30.8, +182.0 and +245.8, and hold +26.2, +13.6 and +9.1 ps; the
+shift mode gave setup +534.9, +684.6 and +762.4 ps. All 20 watched mutants of
+``tests/cases/watch_mutants.tsv``, five from release 1.0 and one for each gate that release 1.1
+added, failed their watched run as they must (``mutants.rst``).
+
+``make signoff`` itself ran the idle check after its netlist bench, and then went on to the
+same later steps:
+
+.. code-block:: text
+
+   FIGURE idle_cell_power_mw 1.4188
+   FIGURE workload_cell_power_mw 20.9468
+   FIGURE idle_power_ratio_pct 6.77
+   PASS idle standard-cell power 6.77% of the workload's (at most 15%)
+
+(``power.rst`` has the breakdown by group.) The RC correlation then failed at 65.99%, the stage
+guard passed at 8.03 ps, every bad case of the own checks failed as it must, the hand-off views
+passed at every corner and mode and their bad case failed, the proof passed and its bad case
+failed, and all 20 watched mutants failed their watched run. The target ended on the two misses:
+
+.. code-block:: text
+
+   FAIL own checks: check-clock-tree check-rc-correlation
+   step failed: own-checks
+   make: *** [Makefile:51: signoff] Error 1
+
+It took 144 minutes.
+
+``signoff run signoff/kse.toml --release`` on the same build, beside the later steps of
+``make signoff``, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` on a clean clone of commit 0641367, the commit before the record) passed 7 steps
+and failed none, in 12.7 minutes.
