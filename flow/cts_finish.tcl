@@ -162,6 +162,48 @@ foreach entry $attached {
 }
 utl::report "Clock tree: [llength $::sram_clock_pins] SRAM clock pins back on the tree through copies of tree cells, $gates of them through their gate"
 
+# WIDE RULE ON LONG CLOCK WIRES
+# Every tree net that spans more than 50 um is routed at twice the width and spacing on M4 to M7,
+# which halves its resistance there; the tree builder's own rule doubles only spacing. The SRAM
+# copies' wires to their gates run up to 158 um, and on gate-7 one read 34.2 ps at its driver and
+# 72.1 ps at the gate. With the slew aim of 60 ps, the rule took the flow's setup slack at the
+# slow corner from +22.6 ps (slew-4, without it) to +47.3 ps (slew-2), on paths from the lookup
+# SRAMs into u_lookup.l1_compare_term. Alone, on release-7's tree, it did not cure the slew
+# (slew-1: 77.1 ps on a trunk wire, against 74.0 without it; why it rose there was not examined,
+# runs/clock_slew.rst).
+create_ndr -name KSE_CLOCK_WIDE -width {M4:M7 *2} -spacing {M4:M7 *2}
+set wide_nets 0
+set pending [list [[$block findBTerm core_clk] getNet]]
+array set walked {}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {$net eq "NULL" || [info exists walked([$net getName])]} {
+    continue
+  }
+  set walked([$net getName]) 1
+  set box [$net getTermBBox]
+  if {double([$box dx] + [$box dy]) / $dbu > 50.0} {
+    assign_ndr -ndr KSE_CLOCK_WIDE -net [$net getName]
+    incr wide_nets
+  }
+  foreach sink [$net getITerms] {
+    set master [[$sink getInst] getMaster]
+    if {![$sink isInputSignal] || [$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      continue
+    }
+    foreach output [[$sink getInst] getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+utl::report "Clock tree: $wide_nets tree nets over 50 um routed with the wide rule"
+
 # TREE REPORT
 estimate_parasitics -placement
 report_clock_skew
