@@ -127,3 +127,117 @@ worst path of release-5 ended at an SRAM's write data (``u_compiler.walk_row[1]`
 that the sign-off's record holds, so ``runs/signoff.csv`` was written again from closure-3
 (``release.rst``). The other corners and
 the shift mode ran in release-6.
+
+Slew aim and wide rule (slew-1 to slew-4)
+-----------------------------------------
+
+release-7 missed the limit at SS in both modes (``release.rst``): 74.0 ps at the input of an
+SRAM clock copy on a trunk wire of 166 um from a first-level tree buffer. gate-7, a trial that
+kept the copies off such cells, read 73.3 ps at a leaf buffer of the window's root gate
+(``power.rst``). Its worst nets, read by a diagnostic script (not kept in the repository) from the hand-off SPEF at SS
+(``kse_slow.spef``, which equals the sign-off's extraction), were:
+
+.. code-block:: text
+
+   SLEW 73.3 net u_window._02135_ drv {u_window.u_staging_gate.u_cell ICGx8DC_ASAP7_75t_R} loads 5 wire 126.0 um
+   SLEW 72.1 net u_shadow.u_ram.g_bank_gate\[1\].u_gate.u_cell_CLK_clock drv {..._CLK_clock_buffer BUFx12_ASAP7_75t_L} loads 1 wire 144.5 um
+   SLEW 63.4 net u_shadow.u_ram.g_bank_gate\[0\].u_gate.u_cell_CLK_clock drv {..._CLK_clock_buffer BUFx12_ASAP7_75t_L} loads 1 wire 157.7 um
+
+(wire: the span of the net's pins). On the first the root gate's output already read 58.2 ps
+and the far leaf buffer 73.3 ps; on the second the copy's output read 34.2 ps and the SRAM gate
+72.1 ps. Most of the slew there is the long wire's, after drivers that the tree builder sized
+for its own aim. The tree builder's log showed where that aim came from:
+
+.. code-block:: text
+
+   [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 53.9 ps at the registers (set_max_transition -clock_path, within twice the libraries' pace) ...
+   [INFO CTS-0911] The tree is balanced: no tree with skew on purpose kept to its limit of 60 ps (the nearest passed it by 13 ps, with what routing may add).
+
+Four layouts were built from release-7's placement with ``make gds`` and ``make handoff``, each
+in a folder of its own, with one change or two, and our clock-tree check ran on each at every
+corner and mode on the hand-off SPEFs:
+
+- slew-1: every tree net that spans more than 50 um routed at twice the width and spacing on
+  M4 to M7 (a rule of ours, ``KSE_CLOCK_WIDE`` in ``flow/cts_finish.tcl``; 99 nets).
+- slew-2: that rule and ``-max_slew 60`` for the tree builder (106 nets).
+- slew-3: that rule and ``-max_slew 55`` (105 nets).
+- slew-4: ``-max_slew 60`` alone.
+
+With ``-max_slew`` the builder's log names it as the aim:
+
+.. code-block:: text
+
+   [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 60.0 ps at the registers (-max_slew and -load_ratio) ...
+   [INFO CTS-0911] The tree is balanced: a trial repair found nothing to gain by skew on purpose within 7 ps ...
+   [INFO CTS-0901]  Latency 268.0 - 289.2 ps, skew 21.2 ps, largest slew at a register 59.9 ps, wire 28192 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (own clock-tree check, hand-off SPEFs; flow's final report)
+     - release-7
+     - slew-1
+     - slew-2
+     - slew-3
+     - slew-4
+   * - Worst tree-pin slew, SS
+     - 74.0 ps (miss)
+     - 77.1 ps (miss)
+     - 60.1 ps
+     - 66.0 ps
+     - 60.5 ps
+   * - Worst tree-pin slew, TT / FF
+     - 62.8 / 59.0 ps
+     - 65.1 / 60.3 ps
+     - 46.7 / 44.3 ps
+     - 60.5 / 58.3 ps
+     - 49.0 / 46.9 ps
+   * - Insertion, SS
+     - 318.9 ps
+     - 318.7 ps
+     - 313.2 ps
+     - 318.8 ps
+     - 312.8 ps
+   * - Skew, SS
+     - 63.8 ps
+     - 59.2 ps
+     - 33.8 ps
+     - 49.6 ps
+     - 33.7 ps
+   * - Flow's final report, setup at SS / hold at FF
+     - +22.8 / +10.1 ps
+     - +20.9 / +10.3 ps
+     - +47.3 / +10.1 ps
+     - +52.8 / +10.2 ps
+     - +22.6 / +10.1 ps
+
+Both modes gave the same figures in every run. slew-1's worst pin was
+``clkbuf_leaf_6_core_clk_centre/A`` on the trunk wire; its tree was release-7's, since the
+rule is given after the tree is built, and why the pin read 3.1 ps more with the wider wire was
+not examined. slew-2's and slew-4's worst pins at SS were a register clock pin
+(``u_shadow.entry_sent[744]``), at the builder's aim; slew-3's was shadow bank 0's gate, at
+the end of its copy's wire. The aim of 60 ps cured the slew with or without the wide rule;
+the rule took the flow's worst setup slack from +22.6 ps to +47.3 ps, on paths from the lookup
+SRAMs into ``u_lookup.l1_compare_term``, and left hold where it was.
+The aim of 55 ps gave a skew of 49.6 ps and left 4 ps of room at an SRAM gate.
+
+The flow now gives the tree builder ``-max_slew 60`` (``flow/config.mk``) and routes tree nets
+over 50 um with the wide rule (commit 3e98e0a); slew-2 is that flow. Its sign-off run and the
+record are below.
+
+The whole sign-off ran on slew-2 with ``--record`` (``signoff run signoff/kse.toml -j 4
+--record``, in a folder of its own), and ``runs/signoff.csv`` was written again from it:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1088 s
+   PASS  clocks       16 of 16 items passed, 1985 s
+   PASS  drc          3 of 3 items passed, 2126 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its setup slack at SS was +55.6 ps (release-7 +30.8), at TT +215.0 and at FF +264.8 ps; hold
+at FF +9.5 ps (release-7 +9.5); shift setup at SS +534.0 ps. The register clock pins read
+46.1 ps of slew at TT (release-7 43.6), the sign-off's skew 26.8 ps, and the power 66.8 mW
+(release-7 66.7). The stage guard's two figures on slew-2 are +55.6 ps extracted against the
+flow's +47.3 ps.

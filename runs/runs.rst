@@ -252,6 +252,42 @@ give.
      - 0
      - -
      - -
+   * - slew-1
+     - GDS, flow
+     - +20.9
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - -
+     - -
+   * - slew-2
+     - GDS, flow
+     - +47.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - -
+     - -
+   * - slew-3
+     - GDS, flow
+     - +52.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - -
+     - -
+   * - slew-4
+     - GDS, flow
+     - +22.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - -
+     - -
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires estimated by
 fan-out. Layout slacks are the flow's own until route-2; eco-1's are the sign-off's, extracted.
@@ -264,8 +300,9 @@ margins that the release runs build with (``stage_guard.rst``, which also holds 
 guard-6 on release-4). release-5 was stopped after our clock check missed by 0.2 ps
 (``release.rst``); closure-3 took the fix (``clock_slew.rst``) and wrote the record again, and
 release-6 is release 1.0. gate-1 to gate-6 built the clock-gated RTL of release 1.1 and settled
-how the gated SRAM clocks join the tree (``power.rst``); release-7 is release 1.1, and gate-7 a
-trial after it that was not kept. idle-power-1 (``idle_power.rst``) and handoff-1 (``handoff.rst``) read
+how the gated SRAM clocks join the tree (``power.rst``); release-7 was the first build of release
+1.1, and gate-7 a trial after it that was not kept. slew-1 to slew-4 tried a wide rule on long
+clock wires and the tree builder's slew aim, and slew-2's flow was kept (``clock_slew.rst``). idle-power-1 (``idle_power.rst``) and handoff-1 (``handoff.rst``) read
 release-4's layout and views again. The RC fits and
 checks on the release-2 layout (rc-fit-1, rc-fit-2, rc-check-2) are in ``rc.rst``. The records
 are in this folder, one file for each run or group of runs.
