@@ -167,8 +167,9 @@ utl::report "Clock tree: [llength $::sram_clock_pins] SRAM clock pins back on th
 # which halves its resistance there; the tree builder's own rule doubles only spacing. The SRAM
 # copies' wires to their gates run up to 158 um, and on gate-7 one read 34.2 ps at its driver and
 # 72.1 ps at the gate. With the slew aim of 60 ps, the rule took the flow's setup slack at the
-# slow corner from +22.6 ps (slew-4, without it) to +47.3 ps (slew-2), on paths from the lookup
-# SRAMs into u_lookup.l1_compare_term. Alone, on release-7's tree, it did not cure the slew
+# slow corner from +22.6 ps (slew-4, without it) to +47.3 ps (slew-2); in both the worst path
+# runs from u_ingress.l0_data into u_lookup.l1_compare_term, register to register, and which
+# clock arrivals moved was not examined. Alone, on release-7's tree, it did not cure the slew
 # (slew-1: 77.1 ps on a trunk wire, against 74.0 without it; why it rose there was not examined,
 # runs/clock_slew.rst).
 create_ndr -name KSE_CLOCK_WIDE -width {M4:M7 *2} -spacing {M4:M7 *2}

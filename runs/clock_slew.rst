@@ -217,8 +217,10 @@ rule is given after the tree is built, and why the pin read 3.1 ps more with the
 not examined. slew-2's and slew-4's worst pins at SS were a register clock pin
 (``u_shadow.entry_sent[744]``), at the builder's aim; slew-3's was shadow bank 0's gate, at
 the end of its copy's wire. The aim of 60 ps cured the slew with or without the wide rule;
-the rule took the flow's worst setup slack from +22.6 ps to +47.3 ps, on paths from the lookup
-SRAMs into ``u_lookup.l1_compare_term``, and left hold where it was.
+the rule took the flow's worst setup slack from +22.6 ps to +47.3 ps and left hold where it
+was. In both runs the worst setup path runs from ``u_ingress.l0_data`` into
+``u_lookup.l1_compare_term``, register to register; which clock arrivals moved was not
+examined.
 The aim of 55 ps gave a skew of 49.6 ps and left 4 ps of room at an SRAM gate.
 
 The flow now gives the tree builder ``-max_slew 60`` (``flow/config.mk``) and routes tree nets
