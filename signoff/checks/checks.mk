@@ -219,16 +219,20 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/bench/bench
 IDLE_SAIF ?= $(POWER_DIR)/idle.saif
 WORKLOAD_SAIF ?= $(POWER_DIR)/workload.saif
 
+IDLE_POWER_LOG ?= $(POWER_DIR)/idle_power.log
+
 check-idle-power: $(IDLE_SAIF) $(WORKLOAD_SAIF)
-	$(call layout_check,idle_power.tcl,$(POWER_DIR)/idle_power.log,\
+	$(call layout_check,idle_power.tcl,$(IDLE_POWER_LOG),\
 	  LIBS="$(LIBS_TT)" DEF=$(POWER_DEF) SDC=$(SDC_func) SPEF=$(SPEF_TT) SCOPE=$(POWER_SCOPE) \
 	  IDLE_SAIF=$(IDLE_SAIF) WORKLOAD_SAIF=$(WORKLOAD_SAIF) LIMIT_PCT=$(IDLE_POWER_LIMIT_PCT) \
 	  MIN_ANNOTATED_PCT=$(ACTIVITY_MIN_PCT))
 
-# The two runs' activities change places, so the idle figure is the workload's.
+# The two runs' activities change places, so the idle figure is the workload's. The bad run
+# keeps its own log, so the good run's log stays in place.
 check-idle-power-bad: $(POWER_DIR)/idle.saif $(POWER_DIR)/workload.saif
 	$(call expect_failure,check-idle-power IDLE_SAIF=$(POWER_DIR)/workload.saif WORKLOAD_SAIF=$(POWER_DIR)/idle.saif \
-	  POWER_DIR=$(POWER_DIR),$(LAYOUT_CHECKS_DIR)/bad/idle_power.log,FAIL idle standard-cell power)
+	  POWER_DIR=$(POWER_DIR) IDLE_POWER_LOG=$(LAYOUT_CHECKS_DIR)/bad/idle_power_check.log,\
+	  $(LAYOUT_CHECKS_DIR)/bad/idle_power.log,FAIL idle standard-cell power)
 
 # RC CORRELATION
 # rc-fit writes flow/layer_rc.tcl from the kit's set. check-rc-correlation judges the committed set.
