@@ -47,11 +47,13 @@ export HOLD_SLACK_MARGIN = 10
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# -max_slew 60: with the aim taken from the constraints' clock-path limit (53.9 ps at the leaves),
-# the trunk read 74.0 ps at the slow corner on release-7. Given as -max_slew, the leaves aim at
-# 60 ps and the worst tree pin read 60.5 ps (slew-4) and 60.1 ps with the wide rule of
-# cts_finish.tcl (slew-2), both at a register clock pin (runs/clock_slew.rst).
-export CTS_ARGS = -buf_list $(CTS_BUF_LIST) -max_skew 60 -max_slew 60
+# The skew limit and the slew aim at the register clock pins, both at the slow corner. With the
+# aim taken from the constraints' clock-path limit (53.9 ps at the leaves) the trunk read
+# 74.0 ps on release-7. With an aim of 60 ps the worst tree pin read 60.5 ps (slew-4) and 60.1 ps
+# with the wide rule of cts_finish.tcl (slew-2), both at a register clock pin
+# (runs/clock_slew.rst). tools/layout.mk hands both to the tree builder.
+export CTS_SKEW_LIMIT_PS = 60
+export CTS_SLEW_AIM_PS = 60
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

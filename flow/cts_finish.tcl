@@ -163,15 +163,14 @@ foreach entry $attached {
 utl::report "Clock tree: [llength $::sram_clock_pins] SRAM clock pins back on the tree through copies of tree cells, $gates of them through their gate"
 
 # WIDE RULE ON LONG CLOCK WIRES
-# Every tree net that spans more than 50 um is routed at twice the width and spacing on M4 to M7,
-# which halves its resistance there; the tree builder's own rule doubles only spacing. The SRAM
-# copies' wires to their gates run up to 158 um, and on gate-7 one read 34.2 ps at its driver and
-# 72.1 ps at the gate. With the slew aim of 60 ps, the rule took the flow's setup slack at the
-# slow corner from +22.6 ps (slew-4, without it) to +47.3 ps (slew-2); in both the worst path
-# runs from u_ingress.l0_data into u_lookup.l1_compare_term, register to register, and which
-# clock arrivals moved was not examined. Alone, on release-7's tree, it did not cure the slew
-# (slew-1: 77.1 ps on a trunk wire, against 74.0 without it; why it rose there was not examined,
-# runs/clock_slew.rst).
+# Every tree net that spans more than 50 um gets a rule of twice the width and spacing on M4 to
+# M7, meant to halve its resistance there. The detailed router does not honour it: it writes
+# these wires at the least width, as taper and without the rule's spacing (slew-2 and
+# release-8, tools/logs/clock_tree.txt), because the cuts under them would have to be as wide
+# as the metal or the layer's width table lacks the doubled width. The rule still changes the routing in a way that
+# was not examined: with it the flow's setup slack at SS was +47.3 ps (slew-2), without it
+# +22.6 ps (slew-4), on the same path from u_ingress.l0_data into u_lookup.l1_compare_term
+# (runs/clock_slew.rst).
 create_ndr -name KSE_CLOCK_WIDE -width {M4:M7 *2} -spacing {M4:M7 *2}
 set wide_nets 0
 set pending [list [[$block findBTerm core_clk] getNet]]
