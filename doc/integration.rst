@@ -15,12 +15,18 @@ time and power the block. The ports, message formats, handshakes and resets are 
 
 Every figure names the run that made it and the report that holds it:
 
-* **release-7** is the run of release 1.1, ``make signoff`` on a clean checkout of commit
-  83d992a. It builds the block from the RTL to GDS with the ECO stage, writes the hand-off
+* **release-8** is the run of release 1.1, ``make signoff`` on a clean checkout of commit
+  2d2ab63. It builds the block from the RTL to GDS with the ECO stage, writes the hand-off
   views, and then runs the whole sign-off, the scan shift and reset simulations, our own layout
   checks on the sign-off's parasitics and the hand-off check. Its figures come from the
   sign-off's ``report.json`` (named by key below), from the sign-off's own reports (the
-  ``power``, ``ir``, ``timing`` and ``activity`` folders) and from the flow's final report.
+  ``power``, ``ir``, ``timing`` and ``activity`` folders), from the flow's final report and
+  from the log of ``make signoff``.
+* **release-7** was the first build of release 1.1, ``make signoff`` on commit 83d992a. Its
+  clock tree missed the 70 ps slew limit at SS (74.0 ps), and commit 3e98e0a fixed that by
+  giving the tree builder a slew aim of 60 ps. Release-8 has the same RTL, outline, pins, grid
+  and placement, and differs only in the clock tree, the routing and the repairs after the
+  tree.
 * **release-6** is the run of release 1.0, ``make signoff`` on a clean checkout of commit
   a022569, on the layout before the clock gating of release 1.1. Figures of our own checks
   that are marked release-6 come from its FIGURE lines and from the log of ``make signoff``.
@@ -42,20 +48,23 @@ behind a clock gate inside the block (*Orpiment-KSE plan*, section Clock gating)
 this means:
 
 * The gates are internal. The ports, their clocks and budgets, the outline and every signal
-  and supply pin are those of release 1.0 (the pins of release-7's final DEF equal
+  and supply pin are those of release 1.0 (the pins of release-8's final DEF equal
   release-6's), so the chip's connections do not change.
-* The workload's power fell from 89.0 mW on release-6 to 66.7 mW on release-7 (``power_mw``),
+* The workload's power fell from 89.0 mW on release-6 to 66.8 mW on release-8 (``power_mw``),
   mostly in the SRAMs, because the SRAM models charge their clock energy only when their clock
   pin toggles (see SRAM power). The static drop fell with it.
-* The event input register and the event FIFO entries are now clocked behind gates, so the
-  mean ``os_clk`` arrival at SS rose by 63 ps from release-6 to release-7
-  (``clock_arrival_os_clk_func_SS_ns``, see Insertion delay and slew).
-* The sign-off's setup slack at SS fell from +77.2 ps on release-6 to +30.8 ps on release-7
-  (``setup_slack_ns``), and its worst path now starts at an ``ingress_data`` input (see Timing
-  on the hand-off views).
-* The hand-off's timing models, netlist and SPEF are release 1.1's, written from release-7's
+* The event input register and the event FIFO entries are now clocked behind gates, and the
+  tree is built for a slew of 60 ps at its leaves, so the mean ``os_clk`` arrival at SS rose by
+  85 ps from release-6 to release-8 (``clock_arrival_os_clk_func_SS_ns``, see Insertion delay
+  and slew).
+* The sign-off's setup slack at SS fell from +77.2 ps on release-6 to +55.6 ps on release-8
+  (``setup_slack_ns``). Its worst path runs from register to register inside the block, from
+  the L0 ingress register into the lookup's compare term (see Timing on the hand-off views).
+* The hand-off's timing models, netlist and SPEF are release 1.1's, written from release-8's
   layout. The SPEF is OpenROAD's extraction, as the sign-off extracts, where release 1.0's
   views carried the router's.
+* The least hold margin of the block is at an ``ingress_data`` port, +0.6 ps at FF on the
+  hand-off views, which give the input an ideal edge (see Timing on the hand-off views).
 
 Hand-off views
 ==============
@@ -66,7 +75,7 @@ session with several corners puts the slow clock-to-output into every view. Open
 extracts the corner's SPEF from the final DEF, and the router then writes the corner's timing
 model from that SPEF. The constraints that the views are written from leave out
 ``set_driving_cell``, since the timing model would otherwise count the driver of each input
-into every arc. Release 1.1's views are written in this way by release-7 from its own final
+into every arc. Release 1.1's views are written in this way by release-8 from its own final
 layout, so the netlist, the timing models and the SPEF hold the clock gates of release 1.1.
 
 .. list-table::
@@ -91,8 +100,8 @@ layout, so the netlist, the timing models and the SPEF hold the clock gates of r
    * - Netlist
      - ``kse.v``
      - all
-     - The final netlist with the scan chains stitched: 95,121 standard cells and the
-       eight SRAMs (``placed_cells``, release-7). Tap and filler cells are not in it.
+     - The final netlist with the scan chains stitched: 95,234 standard cells and the
+       eight SRAMs (``placed_cells``, release-8). Tap and filler cells are not in it.
    * - Timing model
      - ``kse_slow.lib``, ``kse_typical.lib``, ``kse_fast.lib``
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, in mode ``func`` only
@@ -109,8 +118,8 @@ layout, so the netlist, the timing models and the SPEF hold the clock gates of r
      - SS, TT, FF
      - OpenROAD's extraction of the final DEF with the platform's rules, coupling included,
        and the RC set's via resistances, which is how the sign-off extracts. The rules have
-       one RC corner, so the three files are equal. The sign-off's extraction of release-7
-       holds 121.33 pF of wire capacitance (``wire_capacitance_SS_pf``). On release 1.0's
+       one RC corner, so the three files are equal. The sign-off's extraction of release-8
+       holds 121.82 pF of wire capacitance (``wire_capacitance_SS_pf``). On release 1.0's
        layout each hand-off file equalled the sign-off's SPEF of its corner past the date in
        the header (handoff-4). The router's extraction, which release-6's own views carried,
        read 129.73 pF there against the sign-off's 118.47 pF.
@@ -130,9 +139,10 @@ The hand-off check loads each corner and mode in a fresh session: the abstract w
 technology, cell and SRAM LEF, the timing model with the kit's Liberty of that corner, and then
 the netlist with the mode's SDC and the corner's SPEF. It fails on a loaded net without
 parasitics, on an unconstrained endpoint, or where the timing model's pins, the abstract's and
-the netlist's ports disagree. On handoff-4 every view loaded at every corner and mode, with no
+the netlist's ports disagree. On release-8 every view loaded at every corner and mode, with no
 warning of its own (30 STA-1212 warnings come from the kit's Liberty), every loaded net was
-annotated (38 drivers without parasitics, none with a load), and no endpoint was unconstrained.
+annotated (37 drivers without parasitics, none with a load), and no endpoint was unconstrained.
+Release 1.0's views gave the same on handoff-4, with 38 drivers without parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -144,65 +154,69 @@ annotated (38 drivers without parasitics, none with a load), and no endpoint was
      - Setup, hand-off views
      - Hold, hand-off views
    * - SS, ``func``
-     - +30.8 ps
-     - +28.5 ps
-     - +31.6 ps
-     - +26.2 ps
+     - +55.6 ps
+     - +30.7 ps
+     - +55.3 ps
+     - +8.9 ps
    * - SS, ``shift``
-     - +534.9 ps
-     - +28.5 ps
-     - +534.9 ps
-     - +26.2 ps
+     - +534.0 ps
+     - +30.7 ps
+     - +534.0 ps
+     - +8.9 ps
    * - TT, ``func``
-     - +182.0 ps
-     - +19.9 ps
-     - +186.7 ps
-     - +13.6 ps
+     - +215.0 ps
+     - +18.5 ps
+     - +221.4 ps
+     - +4.0 ps
    * - TT, ``shift``
-     - +684.6 ps
-     - +19.9 ps
-     - +684.6 ps
-     - +13.6 ps
+     - +683.7 ps
+     - +18.5 ps
+     - +683.7 ps
+     - +4.0 ps
    * - FF, ``func``
-     - +245.8 ps
+     - +264.8 ps
      - +9.5 ps
-     - +247.0 ps
-     - +9.1 ps
+     - +268.8 ps
+     - +0.6 ps
    * - FF, ``shift``
-     - +762.4 ps
+     - +763.5 ps
      - +9.5 ps
-     - +762.4 ps
-     - +9.1 ps
+     - +763.5 ps
+     - +0.6 ps
 
-The sign-off's figures are release-7's, with the sign-off's extraction and a BUFx4 driving
-every input (``setup_slack_func_SS_ns`` and the like). The views' figures are release-7's own
+The sign-off's figures are release-8's, with the sign-off's extraction and a BUFx4 driving
+every input (``setup_slack_func_SS_ns`` and the like). The views' figures are release-8's own
 hand-off check (``setup_slack_ps_SS_func`` and the like), with the views' SPEF, which is the
-sign-off's extraction. Setup on the views came within 0.8 ps of the sign-off at SS and equal in
+sign-off's extraction. Setup on the views came within 0.3 ps of the sign-off at SS and equal in
 ``shift``. At TT and FF their worst setup path in ``func`` starts at the input ``egress_ready``,
-which they give an ideal edge, and reads 4.7 and 1.2 ps above the sign-off. The setup figures
+which they give an ideal edge, and reads 6.4 and 4.0 ps above the sign-off. The setup figures
 include paths into and out of the SRAMs and are estimates.
 
-On release-7 the sign-off's worst setup path at SS runs from the input ``ingress_data[253]``
-to ``u_ingress.ingress_ready`` (+30.8 ps), and at TT and FF it starts at the input
-``egress_ready`` (``timing/func/*/setup.rpt``). The SS path takes the full 390 ps of external
-delay and the BUFx4 driver, so a weaker driver or a longer wire on ``ingress_data`` comes out
-of these 30.8 ps. The flow's own final report of the ECO run times the router's extraction and
-read +22.8 ps at SS (``6_finish.rpt`` of release-7).
+On release-8 the sign-off's worst setup path at SS runs from register to register inside the
+block, from the L0 ingress register ``u_ingress.l0_data[47]`` into the lookup's compare term
+``u_lookup.l1_compare_term[51]`` (+55.6 ps). At TT and FF it starts at the input
+``egress_ready`` (``timing/func/*/setup.rpt``). The SS path starts at no port, so the chip's
+driver and wire on an input do not enter it. The flow's own final report of the ECO run times
+the router's extraction and read +47.3 ps at SS (``6_finish.rpt`` of release-8).
 
-With a BUFx4 on every input, the sign-off's worst hold paths on release-7 lie inside the block
-at every corner (at FF ``u_descriptor_pipe.g_stage[1].data[3]`` into the scan input of
-``u_descriptor_pipe.g_stage[3].data[149]``, +9.5 ps, ``timing/func/FF/hold.rpt``). The
-hand-off SDC gives the inputs an ideal edge, so on the views the worst hold path at FF is an
-``ingress_data`` port into its L0 register (+9.1 ps on release-7, as on handoff-4). The chip's own driver and wire on the ingress port add to that margin.
+With a BUFx4 on every input, the sign-off's worst hold paths on release-8 lie inside the block
+at SS and TT. At FF the worst is the port path from ``ingress_data[120]`` into its L0 register
+``u_ingress.l0_data[120]`` (+9.5 ps, ``timing/func/FF/hold.rpt``). The hand-off SDC gives the
+inputs an ideal edge, and on the views the worst hold path at every corner runs from
+``ingress_data[189]`` into ``u_ingress.l0_data[189]``. At FF it has +0.6 ps, the least hold
+margin of the block. The flow repairs hold with the BUFx4 driver of the constraints, and on
+release-8 one hold buffer sits on ``ingress_data[189]``, where release-7 had two and its views
+held no path below +9.1 ps at FF. A chip whose driver and wire on ``ingress_data`` add no delay
+over an ideal edge has no margin there.
 
 Abstract
 ========
 
 The outline is 155.466 um (north and south) by 217.620 um (west and east), 33,833 um2, with
-the core 2.16 um inside it on every side (``die_width_um``, ``die_height_um``, release-7).
+the core 2.16 um inside it on every side (``die_width_um``, ``die_height_um``, release-8).
 Every signal pin is a 0.024 x 0.084 um shape on the outline, on M4 on the west and east
 edges and on M5 on the north and south edges. Coordinates below are from the block's
-lower-left corner, from release-6's ``kse.lef``. Release-7's final DEF places every pin at the
+lower-left corner, from release-6's ``kse.lef``. Release-8's final DEF places every pin at the
 same point.
 
 .. list-table::
@@ -264,8 +278,8 @@ Layers
        VSS pins
      - only the chip's supply straps on the block's M9 pins
 
-Routed signal wire per layer at release-7 (``wire_length_M2_um`` to ``wire_length_M9_um``):
-M2 115.3 mm, M3 188.7 mm, M4 155.1 mm, M5 124.5 mm, M6 98.3 mm, M7 63.3 mm, and none on M1,
+Routed signal wire per layer at release-8 (``wire_length_M2_um`` to ``wire_length_M9_um``):
+M2 115.8 mm, M3 189.0 mm, M4 154.4 mm, M5 125.2 mm, M6 99.4 mm, M7 63.0 mm, and none on M1,
 M8 and M9.
 
 The abstract obstructs the whole outline on M1 to M9 and on the threshold-voltage implant
@@ -282,7 +296,7 @@ running from y = 2.151 to 215.469 um. VSS stripes start at x = 3.36 um and VDD s
 x = 6.56 um, each repeating every 10.8 um. Inside the block they join the M8 straps, which
 join M7, M6, M5 and the rails below. The M5 straps over the SRAMs lie on the same tracks as
 the core's, and every SRAM pin edge lies in a gap between two strap pairs, so no strap is cut
-beside an SRAM. On release-7 the nearest strap lay 0.632 um from a pin edge (the grid step's
+beside an SRAM. On release-8 the nearest strap lay 0.632 um from a pin edge (the grid step's
 line in the log of ``make signoff``).
 
 The chip connects its grid only through these pins. Its M9 straps must land on the
@@ -309,8 +323,11 @@ shift.
 
 Both modes' constraints limit the slew at every pin of either tree to 70 ps
 (``set_max_transition -clock_path 70``), and the hand-off SDC keeps the limit. *Orpiment-KSE
-plan*, section Clocks, derives the value from the library. The tree builder aims the leaves at
-53.9 ps.
+plan*, section Clocks, derives the value from the library. The tree builder aims the register
+clock pins at 60 ps at SS, 10 ps inside the limit. Tree nets that span more
+than 50 um carry a wide routing rule (twice the width and spacing on M4 to M7), but the router
+kept their wire at the least width and wrote it as taper (9,154 um on release-8, in the routing
+step's lines of the log of ``make signoff``), so the tree's wires are of the default width.
 
 Insertion delay and slew
 ------------------------
@@ -329,55 +346,61 @@ each clock pin, so a chip-level timer reads it from the model.
      - FF
      - Run and source
    * - ``core_clk``, register and SRAM clock pins, earliest to latest
-     - 256.0 to 318.9 ps
-     - 185.8 to 237.0 ps
-     - 146.0 to 191.8 ps
-     - release-7, own clock-tree check (``clock_insertion_ps_*_func`` and its INFO lines): late
+     - 279.5 to 313.2 ps
+     - 199.3 to 225.9 ps
+     - 154.3 to 178.7 ps
+     - release-8, own clock-tree check (``clock_insertion_ps_*_func`` and its INFO lines): late
        arrival, with the sign-off's SPEF, a BUFx4 driving the port and 5% OCV
    * - ``core_clk`` skew
-     - 63.8 ps
-     - 51.8 ps
-     - 45.2 ps
-     - release-7, own clock-tree check (``clock_skew_ps_*_func``)
+     - 33.8 ps
+     - 26.6 ps
+     - 24.5 ps
+     - release-8, own clock-tree check (``clock_skew_ps_*_func``)
    * - Worst slew at a pin of either tree, limit 70 ps
-     - 74.0 ps (miss)
-     - 62.8 ps
-     - 59.0 ps
-     - release-7, own clock-tree check (``clock_slew_ps_*_func``)
+     - 60.1 ps
+     - 46.7 ps
+     - 44.3 ps
+     - release-8, own clock-tree check (``clock_slew_ps_*_func``)
    * - ``core_clk`` mean arrival at the port registers
-     - 264.4 ps
-     - 192.1 ps
-     - 151.5 ps
-     - release-7, sign-off (``clock_arrival_core_clk_func_*_ns``)
+     - 266.9 ps
+     - 193.6 ps
+     - 152.3 ps
+     - release-8, sign-off (``clock_arrival_core_clk_func_*_ns``)
    * - ``os_clk`` mean arrival
-     - 162.5 ps
-     - 121.1 ps
-     - 97.6 ps
-     - release-7, sign-off (``clock_arrival_os_clk_func_*_ns``)
+     - 184.5 ps
+     - 137.3 ps
+     - 110.6 ps
+     - release-8, sign-off (``clock_arrival_os_clk_func_*_ns``)
    * - ``core_clk`` on the hand-off views, earliest early to latest late arrival
-     - 185.8 to 285.7 ps
-     - 139.7 to 217.7 ps
-     - 114.2 to 179.9 ps
-     - release-7, hand-off check (``clock_arrival_ps_core_clk_*_func``), no driver, 5% OCV
+     - 207.2 to 279.4 ps
+     - 153.4 to 206.3 ps
+     - 121.5 to 166.7 ps
+     - release-8, hand-off check (``clock_arrival_ps_core_clk_*_func``), no driver, 5% OCV
    * - ``os_clk``, the same
-     - 139.5 to 171.0 ps
-     - 105.0 to 128.2 ps
-     - 85.2 to 103.6 ps
-     - release-7, hand-off check (``clock_arrival_ps_os_clk_*_func``)
+     - 151.0 to 181.9 ps
+     - 115.3 to 137.5 ps
+     - 94.0 to 113.7 ps
+     - release-8, hand-off check (``clock_arrival_ps_os_clk_*_func``)
 
 The figures are the same in both modes, because ``scan_en`` changes no clock path. On
-release-7 the latest ``core_clk`` pin is a register of the compile walk and the earliest an SRAM
-clock pin (the low trader table), so the insertion rests in part on the SRAMs' typical view.
-The mean ``os_clk`` arrival of release-7 lies 63 ps above release-6's 99.5 ps at SS, because
-the event input register and the FIFO entries are now clocked through their gates. The own
-check drives the port with a BUFx4, which the hand-off SDC leaves out, so a chip that drives
-``core_clk`` with a weaker buffer or a longer wire sees more.
+release-8 the latest ``core_clk`` pin at SS is an SRAM clock pin (the firm table's read clock)
+and the earliest an egress register, so the insertion at SS rests in part on the SRAMs' typical
+view. At TT and FF the earliest pin is a shadow write register and the latest a register of the
+cancel queue. The own check drives the port with a BUFx4, which the hand-off SDC leaves out,
+so a chip that drives ``core_clk`` with a weaker buffer or a longer wire sees more.
 
-The own clock-tree check judges every tree pin at each corner and mode. On release-7 it passed
-at TT and FF and missed at SS in both modes: the worst of the 17,295 tree pins read 74.0 ps, at
-the input of the copy that feeds shadow bank 3's clock gate, against the 70 ps limit. This stays
-open in the project (``signoff/pending``). The sign-off's own clock slew, at the register clock
-pins at TT, was 43.6 ps against 60 ps (release-7, ``clock_slew_ps``).
+The mean ``os_clk`` arrival of release-8 lies 85 ps above release-6's 99.5 ps at SS. The event
+input register and the FIFO entries are now clocked through their gates, and the tree built for
+the aim of 60 ps reaches the ``os_clk`` registers about 25 ps later than the tree of the earlier
+aim did on the same placement (192.0 to 197.0 ps against 166.0 to 173.3 ps in the tree
+builder's own estimate).
+
+The own clock-tree check judges every tree pin at each corner and mode. On release-8 it passed
+at every corner in both modes. The worst of the 17,349 tree pins read 60.1 ps at SS, at the
+clock pin of a shadow register (``u_shadow.entry_sent[744]``), at the tree builder's aim,
+against the 70 ps limit. At TT and FF the worst pin is the input of a tree buffer of the lookup.
+The sign-off's own clock slew, at the register clock pins at TT, was 46.1 ps against 60 ps
+(release-8, ``clock_slew_ps``).
 
 Port budgets
 ------------
@@ -430,7 +453,7 @@ everywhere. *Orpiment-KSE plan*, section Port budgets, derives the time left ins
 
 The driver and load are the sign-off's (``[[timing.port]]`` of the sign-off configuration).
 The hand-off SDC keeps the 4 fF loads and drops the driver. The sign-off's port skew, the
-spread of clock arrival over the port registers, was 20.6 ps at release-7
+spread of clock arrival over the port registers, was 8.1 ps at release-8
 (``port_skew_ns``).
 
 Scan
@@ -503,23 +526,23 @@ Power
      - Value
      - Run and source
    * - Workload, whole block, TT
-     - 66.7 mW (*estimate*)
-     - release-7, sign-off power on the bench workload (``power_mw``)
+     - 66.8 mW (*estimate*)
+     - release-8, sign-off power on the bench workload (``power_mw``)
    * - of which in the eight SRAMs, counted twice (see SRAM power)
      - 45.9 mW (*estimate*)
-     - release-7, sign-off (``macro_power_mw``)
+     - release-8, sign-off (``macro_power_mw``)
    * - Standard cells, workload
-     - 20.7 mW
-     - release-7, sign-off (``power_mw`` less ``macro_power_mw``)
+     - 20.9 mW
+     - release-8, sign-off (``power_mw`` less ``macro_power_mw``)
    * - of which in the clock network, as the sign-off groups it
-     - 4.87 mW
-     - release-7, sign-off (``clock_power_mw``)
+     - 5.00 mW
+     - release-8, sign-off (``clock_power_mw``)
    * - Standard cells, idle (links up, no orders, no sweep)
-     - 1.42 mW, 6.77% of the workload's 20.95 mW
-     - release-7, own idle-power check (``idle_cell_power_mw``, ``idle_power_ratio_pct``)
+     - 1.52 mW, 7.20% of the workload's 21.10 mW
+     - release-8, own idle-power check (``idle_cell_power_mw``, ``idle_power_ratio_pct``)
    * - Leakage, whole block
-     - 1.07 mW, of which 1.03 mW in the SRAMs' models
-     - release-7, sign-off (``leakage_power_mw``, ``power/instances.tsv``)
+     - 1.08 mW, of which 1.03 mW in the SRAMs' models
+     - release-8, sign-off (``leakage_power_mw``, ``power/instances.tsv``)
 
 The chip's four instances draw about 267 mW under the workload, with the SRAMs counted twice.
 The requirement holds the standard cells' idle power to 15% of their workload power. Our
@@ -527,7 +550,7 @@ idle-power check measures it on the final netlist and splits it into the clock t
 behind the gates, the ungated and gated registers and the other logic. On release-6 the 1,306
 ungated core registers took 50.6% of the idle standard-cell power and the margin to 15% was
 0.16 mW. Release 1.1 puts all but 272 of them behind gates and gates the SRAM clocks, and on
-release-7 the idle figure is 6.77%. The SRAM models then draw 1.04 mW at idle and 13.93 mW in
+release-8 the idle figure is 7.20%. The SRAM models then draw 1.05 mW at idle and 13.94 mW in
 the workload, against 34.3 mW in both on release-6 (the check's INFO lines); the sign-off itself
 reads no idle run.
 
@@ -587,12 +610,12 @@ whole power of an SRAM accessed every cycle, so the SRAMs carry more power than 
      - 32.0 mW
      - 45.94 mW
 
-The model figures are release-7's, from the sign-off power step's report of each instance
-(``power/instances.tsv``), and the model total includes at most 3.8 uW of switching power on
+The model figures are release-8's, from the sign-off power step's report of each instance
+(``power/instances.tsv``), and the model total includes at most 3.7 uW of switching power on
 an SRAM's outputs. A clock pin's share of active cycles is its toggle rate in the power step's
 activity (``activity/activity.tcl``) over the two edges of every core clock cycle. The added
 4 mW is the sign-off configuration's. Their sum is exactly the sign-off's ``macro_power_mw`` of
-release-7 (45.94 mW).
+release-8 (45.94 mW).
 
 Nearly all of a model's power is clock energy. The kit's models charge 1.345 pJ at every rising
 and every falling edge of each clock pin, whether or not the SRAM is accessed, which gives
@@ -601,24 +624,23 @@ did so, and the models drew 34.35 mW (release-6, ``power/instances.tsv``). In re
 pin has a gate whose enable is the access itself. A table's read pin toggles only in a cycle
 that looks up a NEW order in it (the two trader tables split on the trader's top bit), its
 write pin only in the compile walk, and a shadow bank's pin only when the bank is read or
-written. The models' power therefore fell to 13.94 mW on release-7, and the block's from
-89.0 to 66.7 mW (``power_mw``). The rest of a model's power is its leakage of 128.9 uW and a
+written. The models' power therefore fell to 13.94 mW on release-8, and the block's from
+89.0 to 66.8 mW (``power_mw``). The rest of a model's power is its leakage of 128.9 uW and a
 few microwatts on the other pins.
 
 The block's other figures include the doubled SRAM power in the same way:
 
-* The 66.7 mW of the whole block (``power_mw``) is 20.74 mW of standard cells, 13.94 mW of the
-  SRAM models and 32.0 mW added. The sign-off's internal power (26.32 mW) holds the models'
-  12.90 mW, and its leakage (1.07 mW) the models' 1.03 mW.
+* The 66.8 mW of the whole block (``power_mw``) is 20.90 mW of standard cells, 13.94 mW of the
+  SRAM models and 32.0 mW added. The sign-off's internal power (26.41 mW) holds the models'
+  12.90 mW, and its leakage (1.08 mW) the models' 1.03 mW.
 * The static drop was computed with the doubled SRAM current. The drop step gives every instance
-  the power of the power step, 66.68 mW in all, with 5.00 to 7.24 mW on each table and 4.87 mW
-  on each shadow bank (release-7, ``ir/VDD.tcl`` and ``ir/VSS.tcl``, and ``Total power :
-  6.67e-02 W`` in both drop logs). The worst drop of VSS lies at the group table, and that of
-  VDD at a clock buffer of the ingress registers beside it.
+  the power of the power step, 66.84 mW in all, with 5.00 to 7.24 mW on each table and 4.87 mW
+  on each shadow bank (release-8, ``ir/VDD.tcl`` and ``ir/VSS.tcl``, and ``Total power :
+  6.68e-02 W`` in both drop logs). The worst drop of both rails lies at the group table.
 
-Counted once, with either the models alone or 4 mW alone, the block would draw 34.7 or 52.7 mW.
+Counted once, with either the models alone or 4 mW alone, the block would draw 34.8 or 52.9 mW.
 These are sums from the same report, not runs. The drop was not run again with a single count,
-so how far the 1.05% and 0.98% would fall is not known. The figures as signed off are on the
+so how far the 1.02% and 0.98% would fall is not known. The figures as signed off are on the
 safe side of the specification's 4 mW for each SRAM.
 
 Static IR drop
@@ -637,18 +659,18 @@ the block leaves of the total.
      - Left of 2%
      - Run and source
    * - VDD
-     - 7.34 mV, 1.05%
-     - 6.7 mV, 0.95%
-     - release-7, sign-off ir (``ir_drop_mv``, ``ir/VDD.voltage.csv``), at a clock buffer of
-       the ingress registers beside the group table (*estimate*)
+     - 7.13 mV, 1.02%
+     - 6.9 mV, 0.98%
+     - release-8, sign-off ir (``ir_drop_mv``, ``ir/VDD.voltage.csv``), at the group table
+       (*estimate*)
    * - VSS
      - 6.85 mV, 0.98%
      - 7.1 mV, 1.02%
-     - release-7, sign-off ir (``ir/VSS.voltage.csv``), at the group table (*estimate*)
+     - release-8, sign-off ir (``ir/VSS.voltage.csv``), at the group table (*estimate*)
 
 The sign-off states the drop as a share of 0.70 V, the supply of the typical corner at which
 it computes the power, so 2% is 14.0 mV there. At the slow corner's 0.63 V the same 2% is 12.6
-mV, and the chip's grid then has 5.3 mV on VDD and 5.7 mV on VSS. The block takes its measured
+mV, and the chip's grid then has 5.5 mV on VDD and 5.7 mV on VSS. The block takes its measured
 drop as its share, and the chip's budget at each instance is the rest. The drop rests on the
 workload's power, with each SRAM at its model's power plus 4 mW (see SRAM power), so it is
 an estimate and a pessimistic one.
@@ -699,24 +721,25 @@ everything else keeps to OpenROAD's commands and variables.
      - ``make gds handoff``
 
 The flow's final report times each input of a gate on its own, as the sign-off's timer does,
-so that its post-route slack can be held to the sign-off's. On release-7 the flow's final
-figure was +22.8 ps (``6_finish.rpt`` of the ECO run) against the sign-off's +30.8 ps
-(``setup_slack_ns``). The stage guard judges that gap against 20 ps, and on release-7 it passed
-at 8.03 ps (``setup_estimate_error_ps``).
+so that its post-route slack can be held to the sign-off's. On release-8 the flow's final
+figure was +47.3 ps (``6_finish.rpt`` of the ECO run) against the sign-off's +55.6 ps
+(``setup_slack_ns``). The stage guard judges that gap against 20 ps, and on release-8 it passed
+at 8.24 ps (``setup_estimate_error_ps``).
 
 What was run
 ============
 
-* release-7: ``make signoff`` on a clean checkout of commit 83d992a. The sign-off gave ``SIGNOFF
-  PASS kse: 29 passed`` with the record compared (17 of 17). The scan shift passed on all 16
-  chains (15,999 flops), and the four-state reset runs on the RTL and the synthesis netlist with
-  three seeds each. Our clock-tree check passed insertion and skew at SS, TT and FF in both
-  modes and slew at TT and FF, and missed slew at SS (74.0 ps against 70). The starting
-  utilization (52.53%), the SLVT share (1.71%) and the idle power (6.77%) passed. The RC
-  correlation (65.99%, a miss), the stage guard (8.03 ps), the hand-off check at all six corners
-  and modes, the proof and the watched mutant runs also ran beside ``make signoff`` on the same
-  build and sign-off parasitics, each with its bad case. ``signoff run --release`` on the same
-  build gave ``SIGNOFF PASS kse: 29 passed``.
+* release-8: ``make signoff`` on a clean checkout of commit 2d2ab63. The sign-off gave ``SIGNOFF
+  PASS kse: 29 passed`` (not applicable: frozen, antenna, rebuilt, levels, faults) with the
+  record compared (17 of 17). The scan shift passed on all 16 chains (15,999 flops), and the
+  four-state reset runs passed on the RTL and the synthesis netlist with three seeds each. Our
+  clock-tree check passed insertion, skew and slew at SS, TT and FF in both modes (60.1 ps at
+  SS against 70). The starting utilization (52.53%), the SLVT share (2.13%), the idle power
+  (7.20%) and the stage guard (8.24 ps) passed, and the RC correlation failed (65.93%). The
+  hand-off check passed at all six corners and modes, and the event-crossing proof passed.
+  Each bad case failed as it must, and all 20 watched mutant runs failed as they must.
+  ``make signoff`` ended on the RC correlation alone, after 145 minutes. ``signoff run
+  signoff/kse.toml --release`` on the same build gave ``SIGNOFF PASS kse: 29 passed``.
 * release-6: ``make signoff`` on the release build. The sign-off gave ``SIGNOFF PASS kse: 29
   passed`` (not applicable: frozen, antenna, rebuilt, levels, faults), and its record check
   passed 17 of 17 figures against the record written from closure-3. The scan shift passed on
@@ -745,23 +768,23 @@ Open items
 ==========
 
 * **RC correlation.** The target is 90% of the nets over 20 um within 10% of extraction, and
-  no layout measured so far has met it. Release-7 put 65.99% of them within 10% (67.72% on
+  no layout measured so far has met it. Release-8 put 65.93% of them within 10% (67.72% on
   release-6, ``rc_within_10pct_share``). Most misses come from each net's coupling to its
   neighbours, which no value per layer and micron can follow, so the RC set handed on does not
   meet its target.
-* **Clock-tree slew at SS.** Our clock-tree check read 74.0 ps at SS on release-7 against the
-  70 ps clock-path limit of the constraints, at the input of a copy that feeds shadow bank 3's
-  clock gate. The sign-off's clock checks pass, and the views carry the tree as it is.
 * **One RC corner.** The platform's extraction rules have a single corner, so the three
   hand-off SPEF files are equal, as the sign-off's are, and the wires do not change with the
   corner.
 * **Hold at the ingress port with an ideal driver.** The worst hold path on the hand-off views
-  runs from an ``ingress_data`` port at every corner (+9.1 ps at FF on release-7), because the
-  hand-off SDC has no driving cell. With a BUFx4 the sign-off's worst hold paths of release-7
-  lie inside the block (+9.5 ps at FF, ``hold_slack_func_FF_ns``).
+  runs from ``ingress_data[189]`` into its L0 register at every corner, because the hand-off
+  SDC has no driving cell. At FF it has +0.6 ps on release-8 (``hold_slack_ps_FF_func``), the
+  least hold margin of the block, so a chip whose driver and wire on ``ingress_data`` add no
+  delay over an ideal edge has no margin there. The flow repairs hold with the BUFx4 of the
+  constraints, and with that driver the sign-off's worst hold path at FF, from
+  ``ingress_data[120]``, has +9.5 ps (``hold_slack_func_FF_ns``).
 * **SRAM figures are estimates.** The SRAMs have a typical view only, taken at every corner
   with a 10% derate, and their power rests on their kit models and the sign-off's per-SRAM
-  figure. The sign-off reports 45.9 mW in the SRAMs (release-7, ``macro_power_mw``), where
+  figure. The sign-off reports 45.9 mW in the SRAMs (release-8, ``macro_power_mw``), where
   eight SRAMs at 4 mW give 32 mW, because it adds the 4 mW to each model's own 0.9 to 3.2 mW
   (see SRAM power). Power and the static drop are therefore pessimistic.
 * **SRAM cells empty in the GDS.** The kit's SRAMs have no layout, so the chip's merge must

@@ -341,6 +341,15 @@ The value comes from the library's transition tables and the leaf wires:
   sqrt(0.76^2 (70^2 - w^2) + w^2) at the typical corner, which stays under 60 ps for any w
   up to 42 ps, twice the largest seen.
 
+The tree builder is given an aim of 60 ps at the register clock pins at the slow corner, as a
+setting of the flow, 10 ps inside the limit for what extraction adds over its estimate. Taking
+the aim from the limit itself (53.9 ps at the leaves) left 74.0 ps on a trunk wire on
+release-7; with the aim, the worst tree pin read 60.1 ps at the slow corner on release-8 (run
+records, clock-tree slew). Every tree net that spans more than 50 um also gets a rule of twice
+the width and spacing on M4 to M7, but the router writes those wires at the least width, so
+the rule does not lower their resistance as planned. A rule that the router can honour is
+open.
+
 Resets
 ------
 

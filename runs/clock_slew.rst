@@ -23,19 +23,11 @@ clock-tree check judges every tree pin against the limit at each corner and mode
 constraints set it, and ``make signoff`` runs it. Its new bad case triples every wire's
 resistance in the slow SPEF and must fail on slew (``check-clock-tree-slew-bad``).
 
-The tree builder reads the limit. Before, it aimed the leaves at the libraries' own pace:
-
-.. code-block:: text
-
-   [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 37.5 ps at the registers (the libraries' pace and -load_ratio; -max_slew sets another) ...
-   [INFO CTS-0901]  Latency 269.0 - 287.6 ps, skew 18.6 ps, largest slew at a register 46.1 ps, wire 27391 um
-
-and on closure-1 (commits 25f9acf and 7ab63ee, see ``grid.rst``):
-
-.. code-block:: text
-
-   [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 53.9 ps at the registers (set_max_transition -clock_path, within twice the libraries' pace) ...
-   [INFO CTS-0901]  Latency 268.2 - 283.6 ps, skew 15.4 ps, largest slew at a register 53.5 ps, wire 27140 um
+The tree builder reads the limit. Before, its log gave the leaves an aim of 37.5 ps, the
+libraries' own pace, and the tree a latency of 269.0 to 287.6 ps with 46.1 ps of slew at the
+worst register. On closure-1 (commits 25f9acf and 7ab63ee, see ``grid.rst``) it took the aim
+from the limit, 53.9 ps, and built 268.2 to 283.6 ps with 53.5 ps at the worst register. The
+log lines are in ``tools/logs/clock_tree.txt``.
 
 closure-1's clock-tree check ran at SS and TT in the functional mode on the sign-off's
 parasitics of a partial sign-off run:
@@ -146,30 +138,22 @@ kept the copies off such cells, read 73.3 ps at a leaf buffer of the window's ro
 (wire: the span of the net's pins). On the first the root gate's output already read 58.2 ps
 and the far leaf buffer 73.3 ps; on the second the copy's output read 34.2 ps and the SRAM gate
 72.1 ps. Most of the slew there is the long wire's, after drivers that the tree builder sized
-for its own aim. The tree builder's log showed where that aim came from:
-
-.. code-block:: text
-
-   [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 53.9 ps at the registers (set_max_transition -clock_path, within twice the libraries' pace) ...
-   [INFO CTS-0911] The tree is balanced: no tree with skew on purpose kept to its limit of 60 ps (the nearest passed it by 13 ps, with what routing may add).
+for its own aim. On release-7 the tree builder's log gave that aim as 53.9 ps at the leaves,
+taken from the constraints' clock-path limit, and a latency of 262.0 to 282.8 ps
+(``tools/logs/clock_tree.txt``).
 
 Four layouts were built from release-7's placement with ``make gds`` and ``make handoff``, each
 in a folder of its own, with one change or two, and our clock-tree check ran on each at every
 corner and mode on the hand-off SPEFs:
 
-- slew-1: every tree net that spans more than 50 um routed at twice the width and spacing on
-  M4 to M7 (a rule of ours, ``KSE_CLOCK_WIDE`` in ``flow/cts_finish.tcl``; 99 nets).
-- slew-2: that rule and ``-max_slew 60`` for the tree builder (106 nets).
-- slew-3: that rule and ``-max_slew 55`` (105 nets).
-- slew-4: ``-max_slew 60`` alone.
+- slew-1: every tree net that spans more than 50 um given a rule of twice the width and spacing
+  on M4 to M7 (a rule of ours, ``KSE_CLOCK_WIDE`` in ``flow/cts_finish.tcl``; 99 nets).
+- slew-2: that rule and a slew aim of 60 ps given to the tree builder (106 nets).
+- slew-3: that rule and an aim of 55 ps (105 nets).
+- slew-4: the aim of 60 ps alone.
 
-With ``-max_slew`` the builder's log names it as the aim:
-
-.. code-block:: text
-
-   [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 60.0 ps at the registers (-max_slew and -load_ratio) ...
-   [INFO CTS-0911] The tree is balanced: a trial repair found nothing to gain by skew on purpose within 7 ps ...
-   [INFO CTS-0901]  Latency 268.0 - 289.2 ps, skew 21.2 ps, largest slew at a register 59.9 ps, wire 28192 um
+Given an aim, the builder's log names it as the leaves' aim, and for 60 ps it built a latency
+of 268.0 to 289.2 ps with 59.9 ps at the worst register (``tools/logs/clock_tree.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -213,19 +197,32 @@ With ``-max_slew`` the builder's log names it as the aim:
 
 Both modes gave the same figures in every run. slew-1's worst pin was
 ``clkbuf_leaf_6_core_clk_centre/A`` on the trunk wire; its tree was release-7's, since the
-rule is given after the tree is built, and why the pin read 3.1 ps more with the wider wire was
-not examined. slew-2's and slew-4's worst pins at SS were a register clock pin
-(``u_shadow.entry_sent[744]``), at the builder's aim; slew-3's was shadow bank 0's gate, at
-the end of its copy's wire. The aim of 60 ps cured the slew with or without the wide rule;
-the rule took the flow's worst setup slack from +22.6 ps to +47.3 ps and left hold where it
-was. In both runs the worst setup path runs from ``u_ingress.l0_data`` into
-``u_lookup.l1_compare_term``, register to register; which clock arrivals moved was not
-examined.
+rule is given after the tree is built. slew-2's and slew-4's worst pins at SS were a register
+clock pin (``u_shadow.entry_sent[744]``), at the builder's aim; slew-3's was shadow bank 0's
+gate, at the end of its copy's wire. The aim of 60 ps cured the slew with or without the rule.
 The aim of 55 ps gave a skew of 49.6 ps and left 4 ps of room at an SRAM gate.
 
-The flow now gives the tree builder ``-max_slew 60`` (``flow/config.mk``) and routes tree nets
-over 50 um with the wide rule (commit 3e98e0a); slew-2 is that flow. Its sign-off run and the
+The wide rule did not widen the wires. Read after release-8, the detailed router's log of
+slew-2 (and of slew-3 and release-8) says that it wrote all 9,154 um of the rule's nets at the
+least width, as taper and without the rule's spacing, because the cuts under them would have
+to be as wide as the metal or the layer's width table lacks the doubled width
+(``tools/logs/clock_tree.txt``).
+
+So the 3.1 ps that slew-1's trunk pin gained, and the flow's setup slack of +47.3 ps on slew-2
+against +22.6 ps on slew-4, come from some other change that the rule made to the routing,
+which was not examined. In both slew-2 and slew-4 the worst setup path runs from
+``u_ingress.l0_data`` into ``u_lookup.l1_compare_term``, register to register. A rule that
+the router can honour (a width in the layer's table, or spacing alone) is left for a later
+release.
+
+The flow now gives the tree builder a slew aim of 60 ps (``flow/config.mk``) and gives tree
+nets over 50 um the wide rule (commit 3e98e0a); slew-2 is that flow. Its sign-off run and the
 record are below.
+
+After release-8 the tree builder's own options moved into ``tools/layout.mk``, which builds
+them from two settings of ``flow/config.mk`` (commits e2e7da0 and 71fd930). slew-5 built that
+flow with ``make gds`` from the floorplan in a folder of its own; its final DEF equals
+release-8's byte for byte, and its GDS differs only in the date in the header.
 
 The whole sign-off ran on slew-2 with ``--record`` (``signoff run signoff/kse.toml -j 4
 --record``, in a folder of its own), and ``runs/signoff.csv`` was written again from it:

@@ -203,75 +203,90 @@ models' own power at idle falls from 34.32 to 1.05 mW, since the models charge t
 energy on every edge of the pin. The workload's standard-cell power fell from 22.85 to
 21.00 mW.
 
-Release run
------------
+Release runs
+------------
 
-The idle check of release-7 (``make signoff`` on commit 83d992a, the layout of gate-6) read the
-sign-off's TT SPEF, and release-6's is beside it:
+The idle check of release-7 (``make signoff`` on commit 83d992a, the layout of gate-6) and of
+release-8 (``make signoff`` on commit 2d2ab63, the layout of slew-2, ``clock_slew.rst``) read
+each run's sign-off TT SPEF. release-8 is release 1.1 as built:
 
 .. code-block:: text
 
-   FIGURE idle_cell_power_mw 1.4188
-   FIGURE workload_cell_power_mw 20.9468
-   FIGURE idle_power_ratio_pct 6.77
-   PASS idle standard-cell power 6.77% of the workload's (at most 15%)
+   FIGURE idle_cell_power_mw 1.5189
+   FIGURE workload_cell_power_mw 21.1041
+   FIGURE idle_power_ratio_pct 7.20
+   PASS idle standard-cell power 7.20% of the workload's (at most 15%)
 
 .. list-table:: Idle standard-cell power at TT by group, internal plus switching (mW)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Group
      - release-6 idle
      - release-7 idle
-     - release-7 workload
+     - release-8 idle
+     - release-8 workload
    * - core_clk tree before the gates
      - 0.9608 (57 cells)
      - 0.6602 (54)
-     - 0.6602
+     - 0.7502 (65)
+     - 0.7502
    * - core_clk SRAM clock drivers
      - 0.2460 (12)
      - 0.0001 (12, behind the gates)
+     - 0.0001 (12)
      - 0.0860
    * - core_clk clock gates
      - 0.0094 (23)
      - 0.0216 (50)
-     - 0.0809
+     - 0.0221 (50)
+     - 0.0800
    * - core_clk tree behind the gates
      - 0.0374 (417)
      - 0.0372 (449)
-     - 3.8317
+     - 0.0377 (460)
+     - 3.8785
    * - core_clk ungated registers
      - 1.6527 (1,306)
      - 0.3481 (272)
-     - 0.3792
+     - 0.3529 (272)
+     - 0.3839
    * - core_clk gated registers
      - 0.0990 (14,090)
      - 0.1018 (15,124)
-     - 10.0050
+     - 0.1020 (15,124)
+     - 10.0043
    * - os_clk, all groups
      - 0.1645
      - 0.1737
-     - 0.4368
+     - 0.1695
+     - 0.4353
    * - other logic
      - 0.0297
      - 0.0288
-     - 5.4327
+     - 0.0299
+     - 5.4453
    * - leakage
      - 0.0643
      - 0.0474
-     - 0.0420
+     - 0.0546
+     - 0.0483
    * - standard-cell power
      - 3.2634
      - 1.4188
-     - 20.9468
+     - 1.5189
+     - 21.1041
    * - ratio
      - 14.28%
      - 6.77%
+     - 7.20%
      -
 
-Both targets of release 1.1 are met: the idle figure is 6.77% against 10%, and the workload's
-standard-cell power is 20.95 mW against release-6's 22.85. The SRAM models drew 1.04 mW at idle
-and 13.93 mW in the workload, against 34.32 and 34.35 mW on release-6.
+Both targets of release 1.1 are met on release-8: the idle figure is 7.20% against 10%, and the
+workload's standard-cell power is 21.10 mW against release-6's 22.85. The tree before the gates
+grew from 54 to 65 cells with the slew aim of 60 ps and the wide rule on long tree wires, and
+draws 0.09 mW more at idle than on release-7. The SRAM models drew 1.05 mW at idle and
+13.94 mW in the workload, against 34.32 and 34.35 mW on release-6.
 
 Enable slacks
 -------------

@@ -515,3 +515,99 @@ It took 144 minutes.
 
 CI (``.ci/run`` on a clean clone of commit 0641367, the commit before the record) passed 7 steps
 and failed none, in 12.7 minutes.
+
+
+Release run (release-8), release 1.1
+====================================
+
+release-8 is ``make signoff`` on a clean clone of commit 2d2ab63 (release 1.1: the clock gating
+of commits 0f34399 and 782c370, the tree's slew aim and the wide rule of commit 3e98e0a, which the router does not honour, and the
+record of slew-2), in a build folder of its own under ``/var/cache``, with the shared lock
+beside the clone. Its final DEF is byte for byte slew-2's (``clock_slew.rst``), and its
+placement release-7's.
+
+The sign-off step gave SIGNOFF PASS with 29 passed and the record compared with
+``runs/signoff.csv`` (17 of 17). Setup at SS +55.6 ps (TT +215.0, FF +264.8), hold at FF
++9.5 ps (SS +30.7, TT +18.5), shift setup at SS +534.0 ps, register clock-pin slew at TT
+46.1 ps, workload power 66.8 mW (45.9 mW in the SRAMs), static drop VDD 1.02% (7.13 mV) and
+VSS 0.98% (6.85 mV), 84,861 cells after synthesis and 95,234 placed, mutants 28 of 30 and 17 of
+20, coverage 100% of lines and 97.59% of branches. The RTL comparison again rests ten points on
+random cycles:
+
+.. code-block:: text
+
+   note: not a full proof: 10 of 49225 compare points rest on 20000 random cycles (u_window.due_count[0], u_window.due_count[1], u_window.due_count[2] and 7 more)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The scan shift passed through all 16 chains (15,999 flops), and the four-state reset run on the
+RTL and the synthesized netlist with three seeds each. Our clock-tree check met insertion, skew
+and the slew limit at every corner and mode:
+
+.. code-block:: text
+
+   INFO worst clock slew 60.1 ps at u_shadow.entry_sent[744]$_SDFFE_PP0P_/CLK, 17349 tree pins
+   PASS core_clk insertion 313.2 ps (at most 350) at SS func
+   PASS core_clk skew 33.8 ps (at most 80) at SS func
+   PASS clock slew 60.1 ps (at most 70) at SS func
+   PASS clock slew 46.7 ps (at most 70) at TT func
+   PASS clock slew 44.3 ps (at most 70) at FF func
+   PASS starting utilization 52.53% (52 +- 1)
+   PASS SLVT share 2.13% (at most 32%)
+
+``make signoff`` then ran the idle check after its netlist bench, the RC correlation and the
+stage guard on the sign-off's parasitics, each own check's bad case, the hand-off check, the
+proof and the watched mutant runs:
+
+.. code-block:: text
+
+   FIGURE idle_cell_power_mw 1.5189
+   FIGURE workload_cell_power_mw 21.1041
+   FIGURE idle_power_ratio_pct 7.20
+   PASS idle standard-cell power 7.20% of the workload's (at most 15%)
+   FIGURE rc_within_10pct_share 65.93
+   INFO 10455 nets longer than 20 um, 6893 within 10%, 1 without an estimate
+   FAIL 65.93% of nets within 10% (at least 90%)
+   INFO post-route estimate 47.33 ps, extracted 55.57 ps
+   PASS extracted worst setup slack within 8.24 ps of the estimate (at most 20)
+   FAIL own checks: check-rc-correlation
+   PASS hand-off views at every corner and mode
+   [event_cdc_settled] DONE (PASS, rc=0)
+   [event_cdc_settled] DONE (FAIL, rc=2)      (formal-bad, as it must)
+
+(``power.rst`` has the breakdown by group.) Every bad case of the own checks failed as it must.
+The net without an estimate in the RC correlation counts as a miss. The bad case of the idle
+check wrote its own run to the good run's log path, and its failure then moved that log to
+``idle_power.log.failed``, so after the run the folder held only the bad case's log; the good
+run's lines above are from the log of ``make signoff``. Commit 55ad85a gives
+the bad case a log of its own.
+
+On the hand-off views the functional mode gave setup +55.3 ps at SS, +221.4 at TT and +268.8
+at FF against the sign-off's +55.6, +215.0 and +264.8, and hold +8.9, +4.0 and +0.6 ps, each on
+``ingress_data[189]`` into ``u_ingress.l0_data[189]``; the shift mode gave setup +534.0, +683.7
+and +763.5 ps. The views give the inputs an ideal edge, and the flow repairs hold with the
+constraints' BUFx4 driver, which padded this path with one hold buffer where release-7 had two;
+the sign-off's worst hold at FF, with that driver, is ``ingress_data[120]`` at +9.5 ps. On
+release-7 the views' worst hold at FF was +9.1 ps, on ``event_data[60]`` into
+``u_event_cdc.input_data[60]`` (``README.rst``, Open).
+
+All 20 watched mutants of ``tests/cases/watch_mutants.tsv`` failed their watched run as they
+must (``mutants.rst``). The target ended on the one miss:
+
+.. code-block:: text
+
+   FAIL own checks: check-rc-correlation
+   step failed: own-checks
+   make: *** [Makefile:51: signoff] Error 1
+
+It took 145 minutes.
+
+``signoff run signoff/kse.toml --release`` on the same build, beside the later steps of
+``make signoff``, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` on a clean clone of commit a94b64d, with an empty home) passed 7 steps and
+failed none, in 881 s (14.7 minutes).

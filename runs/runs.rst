@@ -288,6 +288,24 @@ give.
      - 0
      - -
      - -
+   * - release-8
+     - whole sign-off, PASS
+     - +55.6
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 95,234
+     - 13,632
+   * - slew-5
+     - GDS, flow (DEF equal to release-8's)
+     - +47.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - -
+     - -
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires estimated by
 fan-out. Layout slacks are the flow's own until route-2; eco-1's are the sign-off's, extracted.
@@ -302,7 +320,9 @@ guard-6 on release-4). release-5 was stopped after our clock check missed by 0.2
 release-6 is release 1.0. gate-1 to gate-6 built the clock-gated RTL of release 1.1 and settled
 how the gated SRAM clocks join the tree (``power.rst``); release-7 was the first build of release
 1.1, and gate-7 a trial after it that was not kept. slew-1 to slew-4 tried a wide rule on long
-clock wires and the tree builder's slew aim, and slew-2's flow was kept (``clock_slew.rst``). idle-power-1 (``idle_power.rst``) and handoff-1 (``handoff.rst``) read
+clock wires and the tree builder's slew aim, and slew-2's flow was kept (``clock_slew.rst``);
+release-8 is release 1.1 as built from it (``release.rst``), and slew-5 rebuilt it after the
+tree builder's options moved into ``tools/``. idle-power-1 (``idle_power.rst``) and handoff-1 (``handoff.rst``) read
 release-4's layout and views again. The RC fits and
 checks on the release-2 layout (rc-fit-1, rc-fit-2, rc-check-2) are in ``rc.rst``. The records
 are in this folder, one file for each run or group of runs.
