@@ -610,4 +610,5 @@ It took 145 minutes.
    SIGNOFF PASS kse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 CI (``.ci/run`` on a clean clone of commit a94b64d, with an empty home) passed 7 steps and
-failed none, in 881 s (14.7 minutes).
+failed none, in 881 s (14.7 minutes). After the tree builder's options moved into ``tools/``,
+CI on a clean clone of commit 71fd930 passed 7 steps and failed none, in 901 s.
