@@ -24,6 +24,7 @@ include tools/ci.mk
 include signoff/checks/checks.mk
 include signoff/checks/handoff.mk
 include tests/formal.mk
+include eco/eco.mk
 
 # SIGN-OFF
 # signoff-ci runs the function checks that need only the sources. early judges the placed
