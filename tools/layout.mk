@@ -171,32 +171,77 @@ gds: $(FINAL_GDS)
 # read laypnr's database, and laypnr then writes the timing model from that SPEF.
 HANDOFF_DIR := $(abspath $(BUILD)/kse/handoff)
 HANDOFF_RESULTS := $(LAYOUT_DIR)/results/asap7/kse/handoff
-HANDOFF_SDC := $(HANDOFF_RESULTS)/kse_views.sdc
-HANDOFF_SHIFT_SDC := $(HANDOFF_RESULTS)/kse_shift_views.sdc
 HANDOFF_CORNERS := slow fast typical
 SHIFT_SDC ?= $(abspath constraints/kse_shift.sdc)
 
-handoff: $(FINAL_GDS) flow/handoff.tcl flow/handoff_extract.tcl
-	mkdir -p $(HANDOFF_RESULTS) $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_SDC)
-	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(HANDOFF_SHIFT_SDC)
+# $(1) final folder, $(2) hand-off folder, $(3) flow variant of the hand-off runs
+define handoff_views
+	mkdir -p $(LAYOUT_DIR)/results/asap7/kse/$(3) $(2)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(LAYOUT_DIR)/results/asap7/kse/$(3)/kse_views.sdc
+	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(LAYOUT_DIR)/results/asap7/kse/$(3)/kse_shift_views.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
-		$(LAYOUT_FLOW) FLOW_VARIANT=handoff CORNERS=$$corner OPENROAD_EXE=$(OPENROAD) run \
+		$(LAYOUT_FLOW) FLOW_VARIANT=$(3) CORNERS=$$corner OPENROAD_EXE=$(OPENROAD) run \
 			RUN_SCRIPT=$(abspath flow/handoff_extract.tcl) \
 			TYPICAL_LIB_FILES="$(KIT_LIBS_TT) $(KIT_MACRO_LIBS)" \
-			RUN_LOG_NAME_STEM=handoff_extract_$$corner DEF_FILE=$(FINAL_DIR)/kse.def \
+			RUN_LOG_NAME_STEM=handoff_extract_$$corner DEF_FILE=$(1)/kse.def \
 			|| exit 1; \
-		$(LAYOUT_FLOW) FLOW_VARIANT=handoff CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff.tcl) \
+		$(LAYOUT_FLOW) FLOW_VARIANT=$(3) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff.tcl) \
 			TYPICAL_LIB_FILES="$(KIT_LIBS_TT) $(KIT_MACRO_LIBS)" \
-			RUN_LOG_NAME_STEM=handoff_$$corner ODB_FILE=$(FINAL_DIR)/kse.odb SDC_FILE=$(HANDOFF_SDC) \
+			RUN_LOG_NAME_STEM=handoff_$$corner ODB_FILE=$(1)/kse.odb \
+			SDC_FILE=$(LAYOUT_DIR)/results/asap7/kse/$(3)/kse_views.sdc \
 			|| exit 1; \
 	done
-	$(LAYOUT_FLOW) FLOW_VARIANT=handoff CORNERS=slow run RUN_SCRIPT=$(abspath flow/handoff.tcl) MODE=shift \
-		RUN_LOG_NAME_STEM=handoff_shift ODB_FILE=$(FINAL_DIR)/kse.odb SDC_FILE=$(HANDOFF_SHIFT_SDC)
-	cp $(HANDOFF_RESULTS)/kse.lef $(HANDOFF_RESULTS)/kse_func.sdc $(HANDOFF_RESULTS)/kse_shift.sdc $(HANDOFF_DIR)/
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RESULTS)/kse_$(corner).lib $(HANDOFF_RESULTS)/kse_$(corner).spef) \
-		$(HANDOFF_DIR)/
-	cp $(FINAL_DIR)/kse.gds $(FINAL_DIR)/kse.v $(HANDOFF_DIR)/
-	@ls -l $(HANDOFF_DIR)
+	$(LAYOUT_FLOW) FLOW_VARIANT=$(3) CORNERS=slow run RUN_SCRIPT=$(abspath flow/handoff.tcl) MODE=shift \
+		RUN_LOG_NAME_STEM=handoff_shift ODB_FILE=$(1)/kse.odb \
+		SDC_FILE=$(LAYOUT_DIR)/results/asap7/kse/$(3)/kse_shift_views.sdc
+	cp $(addprefix $(LAYOUT_DIR)/results/asap7/kse/$(3)/,kse.lef kse_func.sdc kse_shift.sdc) $(2)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(LAYOUT_DIR)/results/asap7/kse/$(3)/kse_$(corner).lib \
+		$(LAYOUT_DIR)/results/asap7/kse/$(3)/kse_$(corner).spef) $(2)/
+	cp $(1)/kse.gds $(1)/kse.v $(2)/
+	@ls -l $(2)
+endef
+
+handoff: $(FINAL_GDS) flow/handoff.tcl flow/handoff_extract.tcl
+	$(call handoff_views,$(FINAL_DIR),$(HANDOFF_DIR),handoff)
 
 .PHONY: route final eco gds handoff
+
+# VERDICT BYTE ECO (RELEASE 1.2)
+# A flow variant of its own, verdict, starts from the final database and parasitics of the run
+# above (the eco variant, release 1.1's final layout), edits the netlist, places, routes and fills
+# the change, and the stock final report and GDS merge go on from its result. Its final files go
+# to build/kse_eco/final; build/kse/final stays release 1.1's.
+VERDICT_RESULTS := $(LAYOUT_DIR)/results/asap7/kse/verdict
+VERDICT_FINAL_DEF := $(VERDICT_RESULTS)/6_final.def
+ECO_FINAL_DIR := $(abspath $(BUILD)/kse_eco/final)
+ECO_FINAL_GDS := $(ECO_FINAL_DIR)/kse.gds
+
+$(VERDICT_FINAL_DEF): $(ECO_FINAL_DEF) flow/verdict_eco.tcl flow/finish.tcl
+	@echo "layout: verdict byte ECO on release 1.1's routed design"
+	@mkdir -p $(VERDICT_RESULTS)
+	@$(LAYOUT_FLOW) FLOW_VARIANT=verdict run RUN_SCRIPT=$(abspath flow/verdict_eco.tcl) RUN_LOG_NAME_STEM=5_5_verdict_eco
+	cp $(VERDICT_RESULTS)/6_1_fill.sdc $(VERDICT_RESULTS)/6_final.sdc
+	@$(LAYOUT_FLOW) FLOW_VARIANT=verdict do-6_report
+
+$(ECO_FINAL_GDS): $(VERDICT_FINAL_DEF) flow/final_image.tcl
+	@echo "layout: GDS merge of the verdict byte ECO"
+	@$(LAYOUT_FLOW) FLOW_VARIANT=verdict do-gds
+	mkdir -p $(ECO_FINAL_DIR)
+	cp $(VERDICT_RESULTS)/6_final.def $(ECO_FINAL_DIR)/kse.def
+	cp $(VERDICT_RESULTS)/6_final.v $(ECO_FINAL_DIR)/kse.v
+	cp $(VERDICT_RESULTS)/6_final.odb $(ECO_FINAL_DIR)/kse.odb
+	@QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) FLOW_VARIANT=verdict OPENROAD_EXE=$(OPENROAD) run \
+		RUN_SCRIPT=$(abspath flow/final_image.tcl) RUN_LOG_NAME_STEM=6_image DEF_FILE=$(ECO_FINAL_DIR)/kse.def
+	cp $(VERDICT_RESULTS)/6_final.gds $@
+
+.PHONY: verdict-eco eco-gds
+verdict-eco: $(VERDICT_FINAL_DEF)
+eco-gds: $(ECO_FINAL_GDS)
+
+# The ECO's hand-off views, made as release 1.1's are, from the ECO's final files, in a flow
+# variant of their own.
+ECO_HANDOFF_DIR := $(abspath $(BUILD)/kse_eco/handoff)
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_FINAL_GDS) flow/handoff.tcl flow/handoff_extract.tcl
+	$(call handoff_views,$(ECO_FINAL_DIR),$(ECO_HANDOFF_DIR),handoff_eco)
