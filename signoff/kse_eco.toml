@@ -80,3 +80,51 @@ reason = "FIFO words, read only after the synchronized write pointer has passed 
 what = "unread_input"
 names = ["event_data[63]"]
 reason = "bit 63 of an event word is zero by the interface and carries no record"
+
+# FROZEN
+# The start is release 1.1's final layout as make rebuilds it. The ECO may add cells, remove the
+# cells that the change leaves without loads and the fillers under the new cells, and reroute
+# the nets whose pins change; nothing else of the start may differ.
+[frozen]
+start = "build/kse/final/kse.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The 34 cells of release 1.1's kind pick that drove only the old D pin of l4_verdict[6]. The
+# ECO stage finds them by their lost loads and lists them in its report
+# 5_5_verdict_eco_removed.txt; this list is that report's first column.
+except = [
+  "u_lookup._04636_", "u_lookup._04637_", "u_lookup._04638_", "u_lookup._04639_",
+  "u_lookup._04640_", "u_lookup._04641_", "u_lookup._04642_", "u_lookup._04643_",
+  "u_lookup._04666_", "u_lookup._04671_", "u_lookup._04674_", "u_lookup._04692_",
+  "u_lookup._04693_", "u_lookup._04710_", "u_lookup._04711_", "u_lookup._04712_",
+  "u_lookup._04713_", "u_lookup._04714_", "u_lookup._04715_", "u_lookup._04716_",
+  "u_lookup._04717_", "u_lookup._04732_", "u_lookup._04733_", "u_lookup._04734_",
+  "u_lookup._04735_", "u_lookup._04738_", "u_lookup._05433_", "u_lookup._05450_",
+  "u_lookup._05451_", "u_lookup._05462_", "u_lookup._05463_", "u_lookup._05464_",
+  "u_lookup._05465_", "u_lookup._05466_"
+]
+reason = "the change leaves these cells of the old kind pick without loads, and the ECO removes them"
+
+# GOALS OF THE ECO
+# Derived in the ECO's run record before the sign-off run: 43 new cells (32 pair gates, 8 and 2
+# AND4s and the NAND2 of the flag), the 34 cells of the old cone, no start cell moved or resized,
+# and at most 300 rerouted nets (235 nets whose pins change, with room for neighbours that the
+# router lays again around the new pins).
+[[goal]]
+figure = "cells_added"
+max = 43
+
+[[goal]]
+figure = "cells_removed"
+max = 34
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
