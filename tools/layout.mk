@@ -245,3 +245,14 @@ ECO_HANDOFF_DIR := $(abspath $(BUILD)/kse_eco/handoff)
 .PHONY: eco-handoff
 eco-handoff: $(ECO_FINAL_GDS) flow/handoff.tcl flow/handoff_extract.tcl
 	$(call handoff_views,$(ECO_FINAL_DIR),$(ECO_HANDOFF_DIR),handoff_eco)
+
+# A picture of the ECO's area, drawn by openroad from the ECO's final DEF.
+ECO_IMAGE := $(ECO_FINAL_DIR)/kse_eco_area.png
+
+$(ECO_IMAGE): $(ECO_FINAL_GDS) flow/eco_image.tcl
+	@QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) FLOW_VARIANT=verdict OPENROAD_EXE=$(OPENROAD) run \
+		RUN_SCRIPT=$(abspath flow/eco_image.tcl) RUN_LOG_NAME_STEM=6_eco_image DEF_FILE=$(ECO_FINAL_DIR)/kse.def \
+		IMAGE_FILE=$@
+
+.PHONY: eco-image
+eco-image: $(ECO_IMAGE)
