@@ -398,14 +398,37 @@ Verdict byte
      - reject
      - 1 when at least one active slot matches the NEW order
    * - 6
-     - kind
-     - Kind of the lowest-numbered matching slot (0 cancel-all, 1 block-new)
+     - block_new
+     - 1 when at least one active slot that matches the NEW order is a block-new,
+       whichever slot bits 5:0 name
    * - 5:0
      - slot
      - Lowest-numbered matching slot
 
-The byte is 0 for a NEW order that matches nothing and for every OTHER message. Only the
-lowest-numbered matching slot is reported, whatever the kinds of the others.
+The byte is 0 for a NEW order that matches nothing and for every OTHER message. Bits 5:0
+name only the lowest-numbered matching slot, whatever the kinds of the others; bit 6 looks
+at every matching slot, so that the session layer can tell a trader that a block-new is in
+force whichever slot the byte names. Bit 6 is 1 only when bit 7 is 1. The set of slots that
+bit 6 looks at is the set that bit 7 and bits 5:0 are judged on: the actions active when
+the order is accepted (Ordering rules, rule 1).
+
+Rule by release
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Release
+     - Bit 6
+   * - 1.0 and 1.1
+     - ``kind``: the kind of the lowest-numbered matching slot (0 cancel-all, 1 block-new)
+   * - 1.2 on
+     - ``block_new``, as above
+
+The two differ only for an order that matches a lower-numbered cancel-all and a
+higher-numbered block-new: release 1.1 gives bit 6 = 0 and release 1.2 gives 1. Bits 7 and
+5:0 are the same in every release.
 
 Matching rule
 =============
@@ -825,6 +848,17 @@ entry, window entry or queue entry, or states that the order is free.
    * - Slot
      - RELEASE of a compiling block-new
      - Takes effect at once and frees its compile register.
+   * - Slot
+     - RELEASE of a block-new in cycle n, NEW in its scope in cycle n + 1 (release 1.2 on)
+     - The NEW is judged without the block-new: it counts neither for bit 7 nor for bit 6.
+       A NEW accepted in cycle n or before is judged with it, and bit 6 is 1.
+   * - Slot
+     - RELEASE of a block-new and INSTALL of a cancel-all into the same slot, then a NEW
+       in the scope of both (release 1.2 on)
+     - Each NEW is judged with the slot's kind at its acceptance: a NEW accepted before the
+       RELEASE sees the block-new (bit 6 = 1), one accepted after the INSTALL sees the
+       cancel-all (bit 6 = 0 unless another matching slot is a block-new), whatever the
+       lookups still in flight.
    * - Slot
      - INSTALL into a slot that is not free
      - Refused, STATUS reason 1, slot unchanged.

@@ -167,11 +167,29 @@ Pipeline
        taken from the low or high table by trader bit 7)
      - Table channel
    * - L4
-     - Priority pick, verdict register
+     - Priority pick and, from release 1.2, the block-new flag; verdict register
      - Table channel, east side
    * - L5
      - Egress register at the head of the egress queue, window push
      - East edge
+
+Verdict stage
+-------------
+
+L4 forms the verdict byte from the L3 hit vector and the slot kinds that travel with it
+(sampled at L1 with the active and compiling masks, and carried to L3 beside the hit). The
+priority pick finds the lowest-numbered hit in eight groups of eight slots and then across
+the groups, as one-hot AND-OR trees, and gives reject (any hit) and the slot number.
+
+Bit 6 follows *Orpiment-KSE interface*, section Verdict byte. Releases 1.0 and 1.1 took the
+kind of the picked slot through the same one-hot trees. From release 1.2 bit 6 is the OR over
+the 64 slots of hit AND kind, beside the pick: it needs no priority and is shallower than the
+pick. In the RTL it is ``pick_block_new = |(l3_hit & l3_kind)`` in ``kse_lookup``. On the
+layout of release 1.2 it is four gates from the L3 flip-flops to the ``l4_verdict[6]``
+flip-flop (32 OA22 on the QN outputs of two slots' hit and kind, two levels of AND4 and a
+NAND2), made as an ECO on the routed database of release 1.1; the cells of the old kind pick
+are gone. The flag loads with the rest of the verdict under the L4 clock gate, whose enable
+is the L3 valid, so the stage's gating is unchanged.
 
 The egress register loads five edges after acceptance, against the specification's limit
 of 8 counted from the first edge at which the message is presented. The tables are read
@@ -977,3 +995,15 @@ registers. The gating is commit 0f34399. Commit 782c370 followed it, because the
 check could not read arrays whose elements each have a clock gate of their own, and made those
 elements registers. The RTL is frozen again at commit 782c370. A later RTL change needs a reason
 from a report, a review or a failing test, and its commit names it.
+
+Release 1.2 changes one rule of the specification after that freeze: bit 6 of the verdict
+byte (*Orpiment-KSE interface*, section Verdict byte) tells whether any matching slot is a
+block-new, where release 1.1 gave the kind of the lowest-numbered one, because the session
+layer must be able to tell a trader that a block-new is in force whichever slot the byte
+names. That specification change is the reason for the release's RTL change. The frozen RTL,
+testbench, constraints and flow scripts stay as release 1.1 has them, so that make still
+rebuilds release 1.1's database; the RTL, reference model and testbench changes are the patch
+``eco/verdict.patch``, which make applies to a copy under the build folder, and the layout
+change is the scripted ECO stage ``flow/verdict_eco.tcl`` on release 1.1's routed and
+extracted database, signed off by its own configuration ``signoff/kse_eco.toml``
+(run record *Verdict byte ECO*).
