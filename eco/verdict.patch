@@ -103,7 +103,7 @@ diff -ru a/tb/kse_tb.sv b/tb/kse_tb.sv
        end
        ingress_port();
        cancel_credits();
-@@ -1637,13 +1638,268 @@
+@@ -1637,13 +1638,310 @@
        end
    endtask
  
@@ -121,7 +121,8 @@ diff -ru a/tb/kse_tb.sv b/tb/kse_tb.sv
 +  localparam int CASE_INSTALL_BETWEEN = 4;
 +  localparam int CASE_RELEASE_BETWEEN = 5;
 +  localparam int CASE_SWEEP_DONE_RACE = 6;
-+  localparam int FLAG_CASES = 7;
++  localparam int CASE_KIND_CHANGE = 7;
++  localparam int FLAG_CASES = 8;
 +
 +  class FlagOrder;
 +    Message order;
@@ -130,12 +131,14 @@ diff -ru a/tb/kse_tb.sv b/tb/kse_tb.sv
 +    bit [7:0] expected_after;  // verdict once the racing cancel-all no longer counts
 +    Message order_ahead;       // order right ahead of the INSTALL or RELEASE
 +    Message action_ahead;      // INSTALL or RELEASE right ahead of this order
++    Message release_ahead;     // RELEASE right ahead of action_ahead, when the slot changes kind
 +  endclass
 +
 +  string flag_case_name[FLAG_CASES] = '{"cancel-all below a block-new", "block-new below a cancel-all",
 +                                        "block-new slots only", "cancel-all slots only",
 +                                        "block-new INSTALL between two orders", "block-new RELEASE between two orders",
-+                                        "SWEEP_DONE of a cancel-all below a block-new around the order"};
++                                        "SWEEP_DONE of a cancel-all below a block-new around the order",
++                                        "block-new RELEASE and cancel-all INSTALL of one slot between two orders"};
 +  FlagOrder flag_orders[$];
 +  int flag_count[FLAG_CASES];
 +  string flag_example[FLAG_CASES];
@@ -188,6 +191,22 @@ diff -ru a/tb/kse_tb.sv b/tb/kse_tb.sv
 +    entry = flag_orders[flag_orders.size() - 1];
 +    entry.order_ahead = ahead;
 +    entry.action_ahead = action;
++  endfunction
++
++  // An order, a RELEASE of a block-new, an INSTALL of a cancel-all with the same scope into its slot, and an order
++  // of the same key, back to back. The first order is still in the lookup when the slot changes kind, and it
++  // must keep the kind that it sampled with its hit.
++  function automatic Message flag_kind_change(key_t key, int slot, scope_t scope);
++    Message ahead = flag_order(key);
++    Message slot_release = flag_release(slot);
++    Message action = flag_install(slot, CANCEL_ALL, scope);
++    FlagOrder entry;
++    void'(flag_order(key));
++    entry = flag_orders[flag_orders.size() - 1];
++    entry.order_ahead = ahead;
++    entry.release_ahead = slot_release;
++    entry.action_ahead = action;
++    return action;
 +  endfunction
 +
 +  function automatic void flag_count_case(int which, string example);
@@ -247,11 +266,20 @@ diff -ru a/tb/kse_tb.sv b/tb/kse_tb.sv
 +        flag_count_case(CASE_SWEEP_DONE_RACE, $sformatf("order accepted in cycle %0d, SWEEP_DONE of slot %0d in cycle %0d, verdict %h",
 +                                                        order.accept_cycle, entry.racing.slot, entry.racing.end_cycle,
 +                                                        order.verdict));
-+      if (entry.action_ahead != null && entry.order_ahead.accept_cycle + 1 == entry.action_ahead.accept_cycle
-+          && entry.action_ahead.accept_cycle + 1 == order.accept_cycle)
++      if (entry.release_ahead != null) begin
++        if (entry.order_ahead.accept_cycle + 1 == entry.release_ahead.accept_cycle
++            && entry.release_ahead.accept_cycle + 1 == entry.action_ahead.accept_cycle
++            && entry.action_ahead.accept_cycle + 1 == order.accept_cycle)
++          flag_count_case(CASE_KIND_CHANGE, $sformatf("slot %0d in cycles %0d and %0d, verdicts %h and %h",
++                                                      entry.action_ahead.data[5:0], entry.release_ahead.accept_cycle,
++                                                      entry.action_ahead.accept_cycle, entry.order_ahead.verdict,
++                                                      order.verdict));
++      end else if (entry.action_ahead != null && entry.order_ahead.accept_cycle + 1 == entry.action_ahead.accept_cycle
++                   && entry.action_ahead.accept_cycle + 1 == order.accept_cycle) begin
 +        flag_count_case(entry.action_ahead.tag == TAG_INSTALL ? CASE_INSTALL_BETWEEN : CASE_RELEASE_BETWEEN,
 +                        $sformatf("slot %0d in cycle %0d, verdicts %h and %h", entry.action_ahead.data[5:0],
 +                                  entry.action_ahead.accept_cycle, entry.order_ahead.verdict, order.verdict));
++      end
 +    end
 +  endfunction
 +
@@ -271,16 +299,19 @@ diff -ru a/tb/kse_tb.sv b/tb/kse_tb.sv
 +  // A round holds four pairs of slots, one slot in every group of eight. Cancel-all k covers firm 36 on the buy
 +  // side in groups k and 4, and block-new k covers trader 1 of that firm in groups k and 5. The first eight
 +  // rounds put each cancel-all below its block-new and the last eight above it, so every slot is once of
-+  // each kind.
++  // each kind. Block-new 1, 2 or 3 in turn becomes a cancel-all of its own scope once the tables judge it.
 +  task automatic flag_round(int round);
 +    int position = round % 8;
 +    bit cancel_below = round < 8;
++    int changed = 1 + round % 3;
 +    int cancel_slot[4];
 +    int block_slot[4];
 +    scope_t block_scope[4];
 +    Message cancel_install[4];
 +    Action cancel[4];
 +    key_t both[4];
++    Message change_install;
++    Action change;
 +    longint round_start;
 +    while (install_load() > 0)
 +      cycles(1);
@@ -308,7 +339,8 @@ diff -ru a/tb/kse_tb.sv b/tb/kse_tb.sv
 +    flag_orders_of_round();
 +    if (round % 2 == 1)
 +      for (int k = 1; k < 4; k++)
-+        flag_between(both[k], block_slot[k], 0);
++        if (k != changed)
++          flag_between(both[k], block_slot[k], 0);
 +    for (int k = 0; k < 4; k++) begin
 +      wait_accepted(cancel_install[k]);
 +      cancel[k] = model.slot_action[cancel_slot[k]];
@@ -322,7 +354,15 @@ diff -ru a/tb/kse_tb.sv b/tb/kse_tb.sv
 +    flag_orders_of_round();
 +    if (round % 2 == 0)
 +      for (int k = 1; k < 4; k++)
-+        flag_between(both[k], block_slot[k], 0);
++        if (k != changed)
++          flag_between(both[k], block_slot[k], 0);
++
++    // the sell side keeps the cancel-alls out, so the two orders read 8'hC0 and 8'h80 with the slot
++    change_install = flag_kind_change(key_of(FLAG_FIRM, 1, changed, 1), block_slot[changed], block_scope[changed]);
++    wait_accepted(change_install);
++    change = model.slot_action[block_slot[changed]];
++    if (change == null || change.seq != change_install.seq)
++      fail($sformatf("bench: the cancel-all INSTALL into slot %0d did not take its slot", block_slot[changed]));
 +
 +    // back-to-back orders across the first cancel-all's SWEEP_DONE
 +    while (cancel[0] != null && !cancel[0].ended && edge_count < round_start + 1000) begin
@@ -339,6 +379,8 @@ diff -ru a/tb/kse_tb.sv b/tb/kse_tb.sv
 +      wait_sweep_done(cancel[k], 1000);
 +      flag_used[cancel_slot[k]] = 0;
 +    end
++    wait_sweep_done(change, 1000);
++    flag_used[block_slot[changed]] = 0;
 +    wait_ingress_empty();
 +  endtask
 +
@@ -369,11 +411,11 @@ diff -ru a/tb/kse_tb.sv b/tb/kse_tb.sv
      Message beyond[$];
      longint burst_start;
 -    watchdog_cycles = 24000;
-+    watchdog_cycles = 36000;
++    watchdog_cycles = 40000;
      start_block();
      latency_check = 1;
      ready_held = 1;
-@@ -1702,6 +1958,10 @@
+@@ -1702,6 +2000,10 @@
      wait_book_settled();
      cycles(140);
  
