@@ -23,3 +23,25 @@ $(ECO_DESIGN_JSON): $(ECO_PATCH) $(ECO_SOURCES) design.json eco/eco.mk
 	  d["model"] = p + d["model"]; json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
 
 eco-src: $(ECO_DESIGN_JSON)
+
+include eco/synth.mk
+include eco/checks.mk
+include eco/bench.mk
+
+# SLACK AT THE VERDICT REGISTER
+# A report for the run record: setup at SS and hold at FF at each D pin of the verdict register,
+# on a final layout and its sign-off parasitics. Run it with the layout checks' inputs of release
+# 1.1 (the start of the ECO) or of the ECO.
+VERDICT_PATH_RUNS := report-verdict-paths-SS report-verdict-paths-FF
+
+report-verdict-paths: $(VERDICT_PATH_RUNS)
+
+$(VERDICT_PATH_RUNS): report-verdict-paths-%:
+	$(call layout_check,verdict_paths.tcl,$(LAYOUT_CHECKS_DIR)/verdict_paths/$*.log,\
+	  LIBS="$(LIBS_$*)" DEF=$(FINAL_DEF) SDC=$(SDC_func) SPEF=$(SPEF_$*) CORNER=$*)
+
+.PHONY: report-verdict-paths $(VERDICT_PATH_RUNS)
+
+.PHONY: eco-verdict-paths
+eco-verdict-paths:
+	@$(MAKE) --no-print-directory report-verdict-paths $(ECO_LAYOUT_INPUTS)

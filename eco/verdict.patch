@@ -39,8 +39,8 @@ diff -ru a/rtl/kse_lookup.sv b/rtl/kse_lookup.sv
    assign pick_reject = |group_any;
  
 +  // L4 BLOCK-NEW FLAG
-+  // Since release 1.2, bit 6 of the verdict is 1 when any matching slot is block-new, whichever
-+  // slot the pick names: an OR over the hit vector masked by the kinds, beside the pick.
++  // Bit 6 flags a block-new among all the hits, not the kind of the picked slot, so it needs no
++  // priority and is formed beside the pick.
 +  logic pick_block_new;
 +
 +  assign pick_block_new = |(l3_hit & l3_kind);

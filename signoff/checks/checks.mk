@@ -174,7 +174,10 @@ POWER_PERIOD := +period_ns=0.969697
 POWER_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 POWER_MODELS := $(patsubst models/%,$(POWER_DIR)/models/%,$(wildcard models/*.sv))
-POWER_BENCH_FILES := rtl/kse_pkg.sv $(POWER_MODELS) tb/kse_ref.sv tb/kse_tb.sv
+# The bench folder moves for the ECO of release 1.2, whose patched bench is a copy under the
+# build folder; the tracing exclusions name the files by the same paths.
+POWER_BENCH_DIR ?= tb
+POWER_BENCH_FILES := rtl/kse_pkg.sv $(POWER_MODELS) $(POWER_BENCH_DIR)/kse_ref.sv $(POWER_BENCH_DIR)/kse_tb.sv
 
 $(POWER_DIR)/kse_sim.v: $(POWER_DEF) $(LAYOUT_CHECKS_SCRIPTS)/sim_netlist.tcl
 	$(call layout_check,sim_netlist.tcl,$(POWER_DIR)/sim_netlist.log,DEF=$(POWER_DEF) OUTPUT=$@)
@@ -194,7 +197,8 @@ $(POWER_DIR)/models/%.sv: models/%.sv
 $(POWER_DIR)/bench/bench: $(POWER_DIR)/kse_sim.v $(POWER_DIR)/cells_R.v $(POWER_DIR)/cells_L.v $(POWER_DIR)/cells_SL.v \
     $(POWER_BENCH_FILES)
 	@mkdir -p $(POWER_DIR)/bench
-	printf '%s\n' '`verilator_config' 'tracing_off -file "tb/kse_ref.sv"' 'tracing_off -file "tb/kse_tb.sv" -lines 84-99999' \
+	printf '%s\n' '`verilator_config' 'tracing_off -file "$(POWER_BENCH_DIR)/kse_ref.sv"' \
+	  'tracing_off -file "$(POWER_BENCH_DIR)/kse_tb.sv" -lines 84-99999' \
 	  > $(POWER_DIR)/tracing.vlt
 	printf '%s\n' 'module power_dump;' '  string path = "activity.saif";' '  initial begin' \
 	  '    void'"'"'($$value$$plusargs("activity=%s", path));' '    $$dumpfile(path);' '    $$dumpvars;' '  end' \
