@@ -209,3 +209,184 @@ with 5% OCV on the unshared clock paths), and found every estimate within them.
      - low
      - None in the RTL: ``send`` takes a pending STATUS first. The plan's row now names it.
      - test=status
+
+Release 1.2
+-----------
+
+The verdict byte change of release 1.2 was reviewed in the same way, with the requirements, the
+plan, the interface and the RTL with the ECO's patch applied, and concrete cases worked through
+it: INSTALL and RELEASE of a block-new in the cycle of a lookup, both resets, and the timing of
+the added logic in its stage. Rows E1 to E13 come from that review; the column "Covered by"
+names the test or run that now covers each row. A message accepted in cycle n is sampled at L1
+by the edge that ends cycle n + 1, and a NEW order's verdict register (L4) loads at the edge
+that ends cycle n + 4. In the examples slot 5 holds a cancel-all of firm 1 and any trader, and
+slot 6 a block-new of any firm and trader 2, both with every group and side, so a NEW order of
+firm 1 and trader 2 matches both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 37 16
+
+   * - ID
+     - Case examined
+     - Finding
+     - Conclusion
+     - Covered by
+   * - E1
+     - The ECO's patch changes the lookup but not the reference model ``kse_ref``, which still
+       expects the kind of the lowest matching slot in bit 6. A NEW order of firm 1 and trader 2
+       accepted in cycle 727 of ``workload`` (seed 1) hits slots 5 and 6. The RTL gives
+       8'hC5 at the egress in cycle 732, and the model expects 8'h85. On the patched sources the
+       bench fails ``workload``, ``random_mix``, ``core_reset``, ``os_reset`` and
+       ``both_resets`` at seed 1, and every error lies in bit 6 alone.
+     - fault, high
+     - The RTL is right and the model is not. The patch must carry the model's change, made by
+       the bench's author from the interface, in which bit 6 is the OR of the kinds of every
+       action that the order matches. A cancel-all inside the tolerance of ordering rule 1 changes only
+       bits 7 and 5:0, since its kind is 0. With such a change in a scratch copy, all twelve runs
+       passed at seeds 1, 2 and 3.
+     - Done: the patch's model sets bit 6 from every slot that surely counts. Sign-off bench of
+       the ECO configuration, all twelve runs (eco-bench-1)
+   * - E2
+     - *Orpiment-KSE interface*, section Verdict byte, still names bit 6 ``kind`` with the kind
+       of the lowest-numbered matching slot, and says that only that slot is reported whatever
+       the kinds of the others. *Orpiment-KSE plan*, sections Design and Pipeline, say that the
+       lowest matching slot gives the verdict. The ECO's configuration names the interface as
+       its specification.
+     - fault, medium
+     - The interface must change before the model. Bit 6 becomes the field ``block_new``, 1 when
+       at least one active slot that matches the NEW order is block-new. Bits 7 and 5:0 and the zero byte
+       keep their text. The plan's L4 row should read priority pick, block-new flag and verdict
+       register.
+     - Done: *Orpiment-KSE interface*, section Verdict byte (with a table of the rule by
+       release), and *Orpiment-KSE plan*, sections Pipeline, Verdict stage and RTL freeze
+   * - E3
+     - INSTALL of a block-new in slot 6 accepted in cycle n, with NEW orders of firm 1 and
+       trader 2 accepted in cycles n - 1 and n + 1. ``slot_kind``, ``slot_active`` and
+       ``slot_compiling`` of slot 6 are all written at the edge that ends n + 1, because the
+       enables of the install gate and the table gate are both high while the INSTALL is in L0.
+       ``l1_kind`` loads under the same gated clock and in the same block as the table and
+       compare terms, and so do ``l2_kind`` and ``l3_kind`` beside the hit.
+     - no fault
+     - The first order is sampled at the edge ending n and reads 8'h85. The second is sampled at
+       the edge ending n + 2 and hits slot 6 through the compare term with kind 1, so it reads
+       8'hC5. The kind and the hit of an order always come from the same edge.
+     - Directed case "block-new INSTALL between two orders" of ``install_burst``
+   * - E4
+     - RELEASE of block-new slot 6 accepted in cycle n, with NEW orders of firm 1 and trader 2
+       accepted in cycles n - 1 and n + 1. Bit 6 is the OR of ``l3_hit & l3_kind`` and bit 7
+       the OR of the same ``l3_hit`` flops.
+     - no fault
+     - The first order reads 8'hC5 and the second 8'h85, as ordering rule 1 states. A slot that
+       is not in the hit vector cannot set bit 6, so bit 6 is never 1 while bit 7 is 0. The
+       RELEASE leaves ``slot_kind`` as it is, which no term reads without the hit.
+     - Directed cases "block-new RELEASE between two orders" and "cancel-all below a
+       block-new" of ``install_burst``
+   * - E5
+     - Slot re-installed with the other kind while a lookup is in flight. NEW order A in slot
+       6's scope accepted in cycle n - 1, RELEASE of slot 6 in n, INSTALL of slot 6 as a
+       cancel-all with the same scope in n + 1, NEW order B in n + 2. ``slot_kind[6]`` falls at
+       the edge ending n + 2, before A's L4 edge at the end of n + 3.
+     - action, medium
+     - The RTL gives A 8'hC6 from ``l3_kind`` and B 8'h86, which is right. No run contains this
+       sequence, however. In a scratch copy a flag that read ``slot_kind`` in place of
+       ``l3_kind`` passed all twelve runs at seeds 1 to 3 with the model of E1. A directed case
+       is needed, and *Orpiment-KSE interface*, section Where requests meet, should get a row
+       for it, which states that bit 6 follows the slot states at the order's acceptance.
+     - Done: directed case "block-new RELEASE and cancel-all INSTALL of one slot between two
+       orders" of ``install_burst``, which fails with the live-kind flag at seeds 1 and 2; a row
+       of *Orpiment-KSE interface*, section Where requests meet
+   * - E6
+     - A compiling block-new hits through the compare term and takes its kind from
+       ``slot_kind``, and the compiling bit later clears and hands over to the table bit. An
+       INSTALL is taken only into a free slot, and RELEASE and SWEEP_DONE never write
+       ``slot_kind``.
+     - no fault
+     - The kind of an active slot never changes, so the compare term and the table bit count the
+       same kind, and the handover changes no verdict. The ordering models carry no kind and
+       need no change for the same reason.
+     - Directed cases of ``install_burst``, whose orders are sent both while the slots compile
+       and after they are in the tables
+   * - E7
+     - Resets. ``slot_kind`` and the L1 to L3 registers have no reset, so after ``core_rst_n``
+       every slot keeps its last kind, and a slot never installed since power-up has an unknown
+       kind. The lookup enables are forced to 1 by ``protocol_reset``, ``l4_new`` is cleared,
+       and the egress merge gives 0 unless ``l4_new`` is 1.
+     - no fault
+     - ``core_reset`` clears ``slot_active``, so the AND with the hit masks every stale or
+       unknown kind. No message in the pipeline at the reset reaches the egress, and the first
+       NEW order after either reset is sampled afresh. After ``os_rst_n`` alone the slots and their
+       kinds survive, as the interface states. The four-state reset simulation of the patched RTL
+       passed at seeds 1 to 3 with the order returned with verdict 0.
+     - Four-state reset run on the ECO's netlist; bench runs ``core_reset``, ``os_reset`` and
+       ``both_resets`` with the patched model. No directed case puts a reset between a block-new
+       and a cancel-all over the same orders.
+   * - E8
+     - OTHER messages, NEW orders that match nothing, and the verdict's use at the egress.
+       Window push and credit return read ``l4_verdict[7]`` only, and the egress queue carries
+       the byte without reading it.
+     - no fault
+     - A NEW order with no hit has every term at 0 and reads 0, and an OTHER message reads 0
+       through the egress merge. Nothing else in the block reads bit 6.
+     - bench run ``random_mix``, which compares every egress verdict with the model
+   * - E9
+     - The change is described as OAI22, NOR4, NAND4 and OR2 levels. The kit has NOR4 and NAND4
+       only in the fractional drives, which are on the don't-use list that the ECO stage
+       applies, as are OAI22xp33 and OAI22xp5.
+     - action, low
+     - The ECO script as reviewed builds the flag from OA22x2 on the QN outputs of two slots
+       (neither slot is a block-new hit), two levels of AND4x1 and a NAND2x1, all approved
+       cells and four levels, and it gives the same function. The description and the run
+       record should name that structure.
+     - Done: run record *Verdict byte ECO*, section The netlist edit; equivalence of the ECO's
+       netlist with the patched RTL (sign-off equiv and rtl, our own check)
+   * - E10
+     - Removal of the old kind pick. In the base netlist the cone of ``l4_verdict[6]`` holds 156
+       cells, and 122 of them also feed the other seven verdict bits (the first-in-group and
+       group terms of the pick).
+     - action, medium
+     - Only the 34 cells that feed bit 6 alone may go. The ECO removes cells once their outputs
+       have no load and reports 34 removed, which agrees. A removal that followed the RTL's kind
+       terms instead of the loads would cut cells that ``pick_slot`` and ``pick_reject`` use.
+     - Sign-off equiv and rtl of the ECO configuration, which compare every output, register
+       and macro input; the sign-off's gatesim runs the bench on the ECO's netlist
+   * - E11
+     - Timing in L4. The flag is four levels from the L3 flops, against up to 14 levels in the
+       old bit 6 cone and 13 in bits 0 and 1. The L3 flops hang on a buffered subtree of
+       ``u_l3_gate`` and the L4 flops directly on ``u_l4_gate``. The ECO stage reports at
+       ``l4_verdict[6]``/D 196.8 ps setup at SS before and 563.1 ps after, and 64.2 ps hold
+       at FF before and 83.5 ps after. The figures after the edit rest on placement
+       parasitics. Every ``l3_hit`` and ``l3_kind`` net gets a new load and is routed again.
+     - action, medium
+     - The new path is not the stage's limit, but the rerouted ``l3_hit`` nets feed the deep
+       paths into bits 0 to 5 and 7. Their extracted slack must be compared before and after,
+       and not only that of bit 6. On hold, bits 1 and 2 already have paths of two levels on
+       the same pair of gates, so the four-level flag is not expected to be the stage's worst,
+       which the FF figure must show.
+     - Done: ``make report-verdict-paths`` reads all eight D pins, setup at SS and hold at FF,
+       before and after (run record *Verdict byte ECO*, section Slack of the changed paths); the
+       ECO's sign-off slack
+   * - E12
+     - The L4 gate. ``l4_verdict`` is one group under ``u_l4_gate``, enabled by ``l3_enable``,
+       the registered ``protocol_reset`` or ``l2_valid``, which is high in every cycle in which
+       L3 holds a NEW order and during reset.
+     - no fault
+     - The flag drives the D pin of the existing ``l4_verdict[6]`` flop, so its capture is
+       covered, and no enable, clock or scan connection changes. The new cells switch only
+       when the gated L3 flops do, so the idle power does not change.
+     - gate enable report, idle check and scan shift on the ECO layout
+   * - E13
+     - The RTL comment above the flag starts with the release in which it came and strings its
+       facts with a colon. The name ``pick_block_new`` is also the name of the ECO's flag net.
+     - action, low
+     - The comment should state only what a reader would not expect, for example that bit 6
+       flags any block-new hit and not the kind of the picked slot. The name can stay, and the
+       ECO's flag net already carries it.
+     - Done: the comment in the patch now says that bit 6 flags a block-new among all the
+       hits
+
+The same review counted, outside the change, 17,721 cells of the kit's don't-use list (fractional
+drives such as ``INVxp33`` and ``OAI22xp33``) in release 1.1's final netlist, where the
+synthesized netlist has none: the placement's repair of release 1.1 sizes cells into them. The
+layout routes and passes the sign-off with them; the frozen flow of release 1.2 keeps them, and
+the README lists the point as open.

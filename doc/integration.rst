@@ -66,6 +66,33 @@ this means:
 * The least hold margin of the block is at an ``ingress_data`` port, +0.6 ps at FF on the
   hand-off views, which give the input an ideal edge (see Timing on the hand-off views).
 
+Release 1.2
+===========
+
+Release 1.2 changes one rule of the specification after freeze: bit 6 of ``egress_verdict``
+(*Orpiment-KSE interface*, section Verdict byte). For the chip this means:
+
+* From release 1.2, bit 6 (``block_new``) is 1 when at least one active slot that matches the
+  NEW order is a block-new, whichever slot bits 5:0 name. In releases 1.0 and 1.1 it was the
+  kind of the lowest-numbered matching slot. The two differ only for an order that matches a
+  lower-numbered cancel-all and a higher-numbered block-new. Bits 7 and 5:0, the zero byte of
+  OTHER messages and of orders that match nothing, the latency and the order rate are those of
+  release 1.1.
+* The change is an ECO on release 1.1's routed database: 43 cells added at the lookup's L4
+  stage, 34 cells of the old kind pick removed, no other cell moved or resized, and 272 nets
+  rerouted. The sign-off's frozen check holds the ports, the pin shapes and their order, the
+  outline, the clock tree and the placement of every other start cell to release 1.1's, so the
+  chip's connections, the abstract's pins and the clock insertion do not change.
+* The hand-off views of release 1.2 are written from the ECO's database into
+  ``build/kse_eco/handoff/``, in the same way as release 1.1's (see Hand-off views): the
+  netlist holds the new cells (95,243 standard cells and the eight SRAMs), and the timing
+  models and SPEF are those of the ECO's layout. ``make handoff`` still writes release 1.1's
+  views into ``build/kse/handoff/``.
+* The port timing of the ECO's layout equals release 1.1's in every figure that the
+  sign-off reports (setup +55.6 ps at SS, hold +9.4 ps at FF against +9.5 ps, port skew
+  8.1 ps), since no port path passes through the changed logic. The figures of the sections
+  below are release-8's unless they name a run of release 1.2.
+
 Hand-off views
 ==============
 
