@@ -36,6 +36,13 @@ Runs of this record
    * - eco-rec-1
      - The whole ``signoff run signoff/kse_eco.toml --record`` on verdict-3, which wrote the
        ECO's rows of ``runs/signoff.csv``.
+   * - eco-checks-1
+     - ``make eco-own-checks`` on verdict-3 with eco-rec-1's parasitics and report: the clock
+       tree, utilization, SLVT share, idle power (with the patched bench), RC correlation and
+       stage guard, each with its bad case.
+   * - release-9
+     - ``make signoff`` on a clean checkout of commit 4fa8741: release 1.1 and the ECO built and
+       signed off, with every own script of both (``release.rst``).
 
 The netlist edit
 ----------------
@@ -237,3 +244,31 @@ that only the watched runs see); none is in ``kse_lookup``. The draw put one mut
 pick (``group_first``), which was caught, and none into the new flag; five flag mutants made by
 hand (kind bits 37, 0 and 63 stuck at 1, kind bit 21 stuck at 0, hit bit 50 stuck at 1) each made
 ``install_burst`` fail in the simulator.
+
+Own checks on the ECO's database
+--------------------------------
+
+eco-checks-1 read verdict-3 with eco-rec-1's extracted parasitics:
+
+.. code-block:: text
+
+   PASS core_clk insertion 313.2 ps (at most 350) at SS func
+   PASS core_clk skew 33.8 ps (at most 80) at SS func
+   PASS clock slew 60.1 ps (at most 70) at SS func
+   (TT 225.9, 26.6 and 46.7 ps; FF 178.7, 24.5 and 44.3 ps; the same in the shift mode)
+   PASS starting utilization 52.53% (52 +- 1)
+   PASS SLVT share 2.13% (at most 32%)
+   FIGURE idle_cell_power_mw 1.5190
+   FIGURE workload_cell_power_mw 21.1084
+   PASS idle standard-cell power 7.20% of the workload's (at most 15%)
+   INFO 10455 nets longer than 20 um, 6888 within 10%, 2 without an estimate
+   FAIL 65.88% of nets within 10% (at least 90%)
+   INFO post-route estimate 47.35 ps, extracted 55.57 ps
+   PASS extracted worst setup slack within 8.22 ps of the estimate (at most 20)
+
+Every bad case failed as it must. The RC correlation reads the base run's global route, which
+has no estimate for two of the ECO's new nets over 20 um; they count as misses. It stays the
+pending miss of release 1.1 (``signoff/pending``, renewed with this figure). The idle check runs
+the patched bench on the ECO's netlist, through the setting ``POWER_BENCH_DIR``, since the frozen
+bench would fail the new bit 6.
+

@@ -306,6 +306,24 @@ give.
      - 0
      - -
      - -
+   * - verdict-3
+     - ECO of release 1.2 on release 1.1's build, flow
+     - +47.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - -
+     - -
+   * - eco-rec-1
+     - whole sign-off of the ECO, PASS
+     - +55.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 95,243
+     - 13,633
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires estimated by
 fan-out. Layout slacks are the flow's own until route-2; eco-1's are the sign-off's, extracted.
@@ -322,7 +340,9 @@ how the gated SRAM clocks join the tree (``power.rst``); release-7 was the first
 1.1, and gate-7 a trial after it that was not kept. slew-1 to slew-4 tried a wide rule on long
 clock wires and the tree builder's slew aim, and slew-2's flow was kept (``clock_slew.rst``);
 release-8 is release 1.1 as built from it (``release.rst``), and slew-5 rebuilt it after the
-tree builder's options moved into ``tools/``. idle-power-1 (``idle_power.rst``) and handoff-1 (``handoff.rst``) read
+tree builder's options moved into ``tools/``. verdict-3 is the verdict byte ECO of release 1.2
+on release 1.1's build, and eco-so-1 (its layout checks) and eco-rec-1 (its whole sign-off, which
+wrote the ECO's record) signed it off (``eco.rst``). idle-power-1 (``idle_power.rst``) and handoff-1 (``handoff.rst``) read
 release-4's layout and views again. The RC fits and
 checks on the release-2 layout (rc-fit-1, rc-fit-2, rc-check-2) are in ``rc.rst``. The records
 are in this folder, one file for each run or group of runs.
