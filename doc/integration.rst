@@ -88,10 +88,16 @@ Release 1.2 changes one rule of the specification after freeze: bit 6 of ``egres
   netlist holds the new cells (95,243 standard cells and the eight SRAMs), and the timing
   models and SPEF are those of the ECO's layout. ``make handoff`` still writes release 1.1's
   views into ``build/kse/handoff/``.
-* The port timing of the ECO's layout equals release 1.1's in every figure that the
-  sign-off reports (setup +55.6 ps at SS, hold +9.4 ps at FF against +9.5 ps, port skew
-  8.1 ps), since no port path passes through the changed logic. The figures of the sections
-  below are release-8's unless they name a run of release 1.2.
+* The timing of the ECO's layout equals release 1.1's in the sign-off's worst figures (setup
+  +55.6 ps at SS, hold +9.4 ps at FF against +9.5 ps, release-9), since no worst path passes
+  through the changed logic. The ECO's hand-off views load at every corner and mode and give
+  the figures of release 1.1's views: setup +55.3 ps at SS and hold +0.6 ps at FF in the
+  functional mode, on the ``ingress_data`` input with its ideal edge (see Timing on the
+  hand-off views), and shift setup +534.0 ps at SS (release-9, ``make eco-handoff-views``).
+  The figures of the sections below are release-8's unless they name a run of release 1.2.
+* **release-9** is ``make signoff`` on a clean checkout of commit 4fa8741: release 1.1 rebuilt
+  (its final DEF equals release-8's), the ECO on it, the views of both and both sign-offs with
+  every own script.
 
 Hand-off views
 ==============

@@ -612,3 +612,144 @@ It took 145 minutes.
 CI (``.ci/run`` on a clean clone of commit a94b64d, with an empty home) passed 7 steps and
 failed none, in 881 s (14.7 minutes). After the tree builder's options moved into ``tools/``,
 CI on a clean clone of commit 71fd930 passed 7 steps and failed none, in 901 s.
+
+Release run of release 1.2 (release-9)
+======================================
+
+A clean checkout of commit 4fa8741 (release 1.2, the verdict byte ECO) was built and signed
+off with ``make signoff``, with an empty build folder and each sign-off run at four threads.
+The build took 13.7 minutes: release 1.1 from the RTL to GDS with its timing ECO stage, its
+hand-off views, the verdict byte ECO on that database with its GDS merge, picture and hand-off
+views, and the synthesis of the patched copy for the ECO's equiv check. Release 1.1's final
+DEF equals release-8's byte for byte, and the ECO's final DEF and netlist equal verdict-3's
+(``eco.rst``). The steps of the two configurations then ran side by side from 11:38, the two
+sign-off runs one after the other on their lock.
+
+The ECO's steps before its sign-off run:
+
+.. code-block:: text
+
+   equivalence eco-final: exit 0
+   equivalence eco-final-bad: exit 1
+   eco-equiv-bad: the check finds the inverted flag at egress_verdict[6], as it must
+   install_burst: fails on the frozen RTL as it must
+   BENCH FAIL: 20 errors in test install_burst
+   (the simulator: all twelve runs BENCH PASS on the patched copy)
+
+Release 1.1's sign-off (``signoff/kse.toml``) gave the verdicts of release-8 and ended:
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO's sign-off (``signoff/kse_eco.toml``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  structure    7 of 7 items passed, 92 s
+   PASS  design       14 of 14 items passed, 105 s
+   PASS  frozen       7 of 7 items passed, 251 s
+   PASS  placement    4 of 4 items passed, 311 s
+   PASS  equiv        6 of 6 items passed, 634 s
+   PASS  crossings    7 of 7 items passed, 716 s
+   PASS  grid         7 of 7 items passed, 927 s
+   PASS  lvs          7 of 7 items passed, 985 s
+   PASS  power        4 of 4 items passed, 1692 s
+   PASS  coverage     3 of 3 items passed, 1695 s
+   PASS  macros       11 of 11 items passed, 1953 s
+   PASS  ir           2 of 2 items passed, 1966 s
+   PASS  parasitics   3 of 3 items passed, 1973 s
+   PASS  electrical   13 of 13 items passed, 1973 s
+   PASS  slack        36 of 36 items passed, 1977 s
+   PASS  corners      11 of 11 items passed, 1978 s
+   PASS  bench        16 of 16 items passed, 1993 s
+   PASS  rtl          7 of 7 items passed, 2090 s
+   PASS  gatesim      24 of 24 items passed, 2696 s
+   PASS  clocks       16 of 16 items passed, 2720 s
+   PASS  constrained  19 of 19 items passed, 2720 s
+   PASS  exceptions   3 of 3 items passed, 2720 s
+   PASS  sdc          23 of 23 items passed, 2720 s
+   PASS  routing      6 of 6 items passed, 2755 s
+   PASS  drc          3 of 3 items passed, 2961 s
+   PASS  mutants      2 of 2 items passed, 3155 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kse_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal eco-rec-1's, the record's run, in every value but the bench's run time:
+setup +55.6 ps at SS, hold +9.4 ps at FF, IR drop VDD 1.019% and VSS 0.979%, power 66.84 mW,
+95,243 placed cells, frozen figures 43 added, 34 removed, 0 moved, 0 resized and 272 rerouted
+nets, mutants 28 of 30 and 17 of 20 with release 1.1's five survivors.
+
+The ECO's own scripts:
+
+.. code-block:: text
+
+   SCAN PASS: 16 chains, 15999 flops
+   rtl seed 1: RESET X PASS ... (seeds 1 to 3, on the patched RTL and on the ECO's netlist)
+   PASS core_clk insertion 313.2 ps (at most 350) at SS func
+   PASS core_clk skew 33.8 ps (at most 80) at SS func
+   PASS clock slew 60.1 ps (at most 70) at SS func
+   (TT 225.9, 26.6 and 46.7 ps; FF 178.7, 24.5 and 44.3 ps; the same in the shift mode)
+   PASS starting utilization 52.53% (52 +- 1)
+   PASS SLVT share 2.13% (at most 32%)
+   FIGURE idle_cell_power_mw 1.5190
+   FIGURE workload_cell_power_mw 21.1084
+   PASS idle standard-cell power 7.20% of the workload's (at most 15%)
+   FIGURE rc_within_10pct_share 65.88
+   INFO 10455 nets longer than 20 um, 6888 within 10%, 2 without an estimate
+   FAIL 65.88% of nets within 10% (at least 90%)
+   INFO post-route estimate 47.35 ps, extracted 55.57 ps
+   PASS extracted worst setup slack within 8.22 ps of the estimate (at most 20)
+   PASS hand-off views at every corner and mode
+   PASS 59 gate enables timed for setup at SS, worst 96.9 ps
+   PASS 59 gate enables timed for hold at FF, worst 56.9 ps
+   PASS verdict register timed for setup at SS, worst 232.1 ps
+   PASS verdict register timed for hold at FF, worst 61.8 ps
+
+Every bad case of the ECO's own checks failed as it must. On the ECO's hand-off views the
+functional mode gave setup +55.3 ps at SS and hold +0.6 ps at FF (``ingress_data[189]``, the
+ideal input edge), as release 1.1's views; the shift mode setup +534.0 ps at SS. The L4 gate,
+behind which the new flag sits, reads +680.3 ps setup at SS and +79.1 ps hold at FF. The
+ECO's gate-enable, verdict-path and hand-off-view reports were also run by hand on the same build
+from 13:47, while the lane was still in the own checks, with the same lines.
+
+Release 1.1's own scripts gave the lines of release-8 (scan shift through 16 chains, the
+four-state reset run, clock tree, utilization, SLVT 2.13%, idle power 7.20%, RC correlation
+65.93% (the miss), stage guard 8.24 ps, hand-off views, the proof and its bad case, and all 20
+watched mutants failing their watched run), and the gate-enable report on release 1.1's layout:
+
+.. code-block:: text
+
+   PASS 59 gate enables timed for setup at SS, worst 96.9 ps
+   PASS 59 gate enables timed for hold at FF, worst 56.9 ps
+   PASS verdict register timed for setup at SS, worst 212.6 ps
+   PASS verdict register timed for hold at FF, worst 60.0 ps
+
+The worst enables are ``u_cancel_queue.g_due_input[2]`` (setup) and a sweep context's walk gate
+(hold) on both layouts. Until this run the report had run only on the layout gate-5.
+
+``signoff run signoff/kse_eco.toml --release`` on the same build, after the ECO's sign-off run
+and beside the own scripts, gave in 51 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS kse_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` on a clean clone of commit 4fa8741, with an empty home, beside the release run)
+passed 8 steps and failed none, in 1,184 s (19.7 minutes), the ECO configuration's lock, design
+and bench on the patched copy among them.
+
+``make signoff`` took 185 minutes (11:24 to 14:29) and ended on the one miss, in both lanes:
+
+.. code-block:: text
+
+   step failed: own-checks          (release 1.1: FAIL own checks: check-rc-correlation)
+   step failed: eco-own-checks      (the ECO: FAIL own checks: check-rc-correlation)
+   make: *** [Makefile:78: signoff] Error 1
+
+Every other step of both lanes passed.

@@ -324,6 +324,15 @@ give.
      - 0
      - 95,243
      - 13,633
+   * - release-9
+     - release 1.1 and the ECO, both sign-offs PASS
+     - +55.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 95,243
+     - 13,633
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires estimated by
 fan-out. Layout slacks are the flow's own until route-2; eco-1's are the sign-off's, extracted.
@@ -342,7 +351,8 @@ clock wires and the tree builder's slew aim, and slew-2's flow was kept (``clock
 release-8 is release 1.1 as built from it (``release.rst``), and slew-5 rebuilt it after the
 tree builder's options moved into ``tools/``. verdict-3 is the verdict byte ECO of release 1.2
 on release 1.1's build, and eco-so-1 (its layout checks) and eco-rec-1 (its whole sign-off, which
-wrote the ECO's record) signed it off (``eco.rst``). idle-power-1 (``idle_power.rst``) and handoff-1 (``handoff.rst``) read
+wrote the ECO's record) signed it off (``eco.rst``), and release-9 is release 1.2 built and
+signed off from a clean checkout (``release.rst``). idle-power-1 (``idle_power.rst``) and handoff-1 (``handoff.rst``) read
 release-4's layout and views again. The RC fits and
 checks on the release-2 layout (rc-fit-1, rc-fit-2, rc-check-2) are in ``rc.rst``. The records
 are in this folder, one file for each run or group of runs.
