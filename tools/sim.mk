@@ -48,21 +48,6 @@ sim-verilator: $(SIM_DIR)/verilator/obj/bench
 sim-poppy: $(SIM_DIR)/poppy/files.f
 	$(call sim_runs,poppy sim -f $< --top kse_tb --seed $(SIM_SEED) --threads 1 --build-threads $(SIM_THREADS),$(SIM_DIR)/poppy)
 
-# VERDICT ECO
-# The same runs in Poppy on the patched copy that make eco-src writes under the build folder.
-SIM_ECO_SRC := $(BUILD)/kse_eco/src
-SIM_ECO_DIR := $(abspath $(BUILD)/tb_eco/poppy)
-SIM_ECO_FILES := $(addprefix $(SIM_ECO_SRC)/,$(SIM_DESIGN_FILES)) $(SIM_MODELS) $(addprefix $(SIM_ECO_SRC)/,$(SIM_BENCH_FILES)) \
-  $(SIM_ECO_SRC)/$(SIM_WATCH)
-
-$(SIM_ECO_DIR)/files.f: $(BUILD)/kse_eco/design.json $(SIM_MODELS)
-	mkdir -p $(SIM_ECO_DIR)
-	printf '%s\n' --timescale 1ns/1ps $(SIM_ECO_FILES) $(SIM_CELLS) > $@
-
-.PHONY: eco-sim-poppy
-eco-sim-poppy: $(SIM_ECO_DIR)/files.f
-	$(call sim_runs,poppy sim -f $< --top kse_tb --seed $(SIM_SEED) --threads 1 --build-threads $(SIM_THREADS),$(SIM_ECO_DIR))
-
 # WATCH MUTANTS
 # Each mutant of tests/cases/watch_mutants.tsv changes one line of the frozen RTL in a copy and
 # passes at every port; only the gate and bank watch can see it. The target passes only if the
