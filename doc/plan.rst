@@ -648,6 +648,7 @@ Placement
 Every macro is flush with an edge or another macro, or at least 14 um from the next one.
 Room for about five hold buffers an input is kept at each macro's pin edge.
 
+
 Sizes and margins
 =================
 
@@ -1000,10 +1001,12 @@ Release 1.2 changes one rule of the specification after that freeze: bit 6 of th
 byte (*Orpiment-KSE interface*, section Verdict byte) tells whether any matching slot is a
 block-new, where release 1.1 gave the kind of the lowest-numbered one, because the session
 layer must be able to tell a trader that a block-new is in force whichever slot the byte
-names. That specification change is the reason for the release's RTL change. The frozen RTL,
-testbench, constraints and flow scripts stay as release 1.1 has them, so that make still
-rebuilds release 1.1's database; the RTL, reference model and testbench changes are the patch
-``eco/verdict.patch``, which make applies to a copy under the build folder, and the layout
-change is the scripted ECO stage ``flow/verdict_eco.tcl`` on release 1.1's routed and
-extracted database, signed off by its own configuration ``signoff/kse_eco.toml``
-(run record *Verdict byte ECO*).
+names. Release 1.2 made that change as a metal-level ECO on release 1.1's routed database, with
+the RTL, reference model and testbench change held as a patch on a copy of the frozen sources;
+that build stays in the history at commit 4fa8741.
+
+Release 2.0 lifts the freeze for that one change and folds it into the RTL (``rtl/kse_lookup.sv``,
+with the reference model and the testbench). Its reasons are the specification's verdict byte
+rule of release 1.2 and the release 1.2 bench, which fails on the frozen release 1.1 RTL
+(install_burst, 20 block_new errors, recorded in release-9). The RTL is frozen again at the
+commit that applies it; release 2.0's layout is built from it.

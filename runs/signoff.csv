@@ -14,18 +14,3 @@ kse,setup_slack_ns,0.055565
 kse,synth_cells,84861
 kse,timed_endpoints,66480
 kse,wire_length_um,746828
-kse_eco,bench_order_rate_pct,100
-kse_eco,bench_verdict_latency_cycles,5
-kse_eco,cell_area_um2,13633.1
-kse_eco,core_area_um2,32239.4
-kse_eco,die_area_um2,33832.5
-kse_eco,excepted_endpoints,324
-kse_eco,exceptions,30
-kse_eco,hold_slack_ns,0.009446
-kse_eco,max_delays_ns,0.9697
-kse_eco,period_ns,0.969697
-kse_eco,power_mw,66.8422
-kse_eco,setup_slack_ns,0.055571
-kse_eco,synth_cells,85605
-kse_eco,timed_endpoints,66480
-kse_eco,wire_length_um,746902

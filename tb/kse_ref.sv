@@ -242,17 +242,25 @@ package kse_ref;
     endfunction
 
     // VERDICTS
+    // A cancel-all whose SWEEP_DONE races the order may or may not count, and the verdict names the lowest slot
+    // that counts. Only a cancel-all can race, so bit 6 follows the slots that surely count.
+    function bit racing(Message message, Action action);
+      return action.kind == CANCEL_ALL && action.ended && message.accept_cycle >= action.end_cycle;
+    endfunction
+
     function void allowed_verdicts(Message message, ref bit [7:0] allowed[$]);
       bit definite = 0;
+      bit block_new = 0;
       allowed.delete();
-      foreach (message.candidates[i]) begin
-        Action action = message.candidates[i];
-        bit optional = action.kind == CANCEL_ALL && action.ended && message.accept_cycle >= action.end_cycle;
-        allowed.push_back({1'b1, action.kind, action.slot});
-        if (!optional) begin
+      foreach (message.candidates[i])
+        if (!racing(message, message.candidates[i])) begin
           definite = 1;
-          break;
+          block_new |= message.candidates[i].kind == BLOCK_NEW;
         end
+      foreach (message.candidates[i]) begin
+        allowed.push_back({1'b1, block_new, message.candidates[i].slot});
+        if (!racing(message, message.candidates[i]))
+          break;
       end
       if (!definite)
         allowed.push_back(8'd0);

@@ -174,8 +174,8 @@ POWER_PERIOD := +period_ns=0.969697
 POWER_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 POWER_MODELS := $(patsubst models/%,$(POWER_DIR)/models/%,$(wildcard models/*.sv))
-# The bench folder moves for the ECO of release 1.2, whose patched bench is a copy under the
-# build folder; the tracing exclusions name the files by the same paths.
+# The bench folder can be moved to a copy of the bench under the build folder; the tracing
+# exclusions name the files by the same paths.
 POWER_BENCH_DIR ?= tb
 POWER_BENCH_FILES := rtl/kse_pkg.sv $(POWER_MODELS) $(POWER_BENCH_DIR)/kse_ref.sv $(POWER_BENCH_DIR)/kse_tb.sv
 
