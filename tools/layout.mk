@@ -21,7 +21,7 @@ FLOORPLAN_DEF := $(LAYOUT_RESULTS)/2_floorplan.def
 PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
 PLACED_IMAGE := $(LAYOUT_DIR)/kse_place.png
 
-FLOOR_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+FLOOR_SCRIPTS := flow/config.mk flow/stage_setup.tcl flow/layer_rc.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/pdn_check.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl
@@ -42,7 +42,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(FUNC_SDC) \
 	CTS_ARGS='-buf_list $$(CTS_BUF_LIST) -max_skew $$(CTS_SKEW_LIMIT_PS) -max_slew $$(CTS_SLEW_AIM_PS)' \
 	DONT_USE_CELLS="$(KIT_DONT_USE)" \
-	LAYER_PARASITICS_FILE=$(abspath flow/layer_rc.tcl) \
+	LAYER_PARASITICS_FILE=$(abspath flow/stage_setup.tcl) \
 	PRE_FINAL_REPORT_TCL=$(abspath tools/final_report.tcl) \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.sdc
