@@ -11,6 +11,7 @@ help:
 	@echo "stages:    kit synth floorplan place cts global-route route final eco gds handoff"
 	@echo "checks:    sim model equiv equiv-placed check-placed check-floorplan scan-shift reset-x own-checks"
 	@echo "           check-handoff-views formal watch-mutants report-gate-enables"
+	@echo "           kit-bad check-cells check-cells-stages check-cells-bad"
 	@echo "sign-off:  test (the CI run), early, signoff (the whole release from a clean checkout)"
 
 # STAGE INCLUDES
@@ -23,6 +24,7 @@ include tools/checks_sim.mk
 include tools/ci.mk
 include signoff/checks/checks.mk
 include signoff/checks/handoff.mk
+include signoff/checks/approved_cells.mk
 include tests/formal.mk
 
 # SIGN-OFF
@@ -40,7 +42,7 @@ early: $(PLACED_DEF)
 # surviving event-crossing mutant and the watched runs on the gate mutants. Every step runs, and
 # the target fails if any failed. The own layout checks read the parasitics that the sign-off run
 # extracted at each corner, and the stage guard its worst setup slack.
-SIGNOFF_STEPS := signoff-run scan-shift reset-x own-checks check-handoff-views check-handoff-views-bad \
+SIGNOFF_STEPS := signoff-run check-cells-stages check-cells-bad scan-shift reset-x own-checks check-handoff-views check-handoff-views-bad \
   formal formal-bad watch-mutants report-gate-enables
 SIGNOFF_OUT := $(abspath $(BUILD)/signoff/kse)
 SIGNOFF_CHECK_INPUTS := SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
@@ -62,7 +64,7 @@ signoff-run:
 
 # CI
 # Each step runs whatever failed before it, and the last line counts the steps.
-CI_STEPS := signoff-ci place check-placed check-placed-bad equiv-placed early check-floorplan
+CI_STEPS := signoff-ci kit-bad place check-cells check-cells-bad check-placed check-placed-bad equiv-placed early check-floorplan
 
 test:
 	@passed=0; failed=0; \

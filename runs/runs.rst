@@ -333,6 +333,15 @@ give.
      - 0
      - 95,243
      - 13,633
+   * - cells-1
+     - release-9's databases, approved-cell check, FAIL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires estimated by
 fan-out. Layout slacks are the flow's own until route-2; eco-1's are the sign-off's, extracted.

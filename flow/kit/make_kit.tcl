@@ -1,9 +1,10 @@
-lassign $argv platform out
+lassign $argv platform out flow_config
 if {$platform eq "" || $out eq ""} {
-    puts stderr "usage: tclsh make_kit.tcl PLATFORM_DIR OUT_DIR"
+    puts stderr "usage: tclsh make_kit.tcl PLATFORM_DIR OUT_DIR ?FLOW_CONFIG?"
     exit 2
 }
 set platform [file normalize $platform]
+if {$flow_config eq ""} { set flow_config $platform/config.mk }
 file mkdir $out
 
 proc fail {text} {
@@ -115,6 +116,48 @@ foreach {pattern reason} $rules {
     }
 }
 
+# AGAINST THE KIT'S OWN DON'T-USE PATTERNS
+# Every logic cell that the kit's flow bars is barred here too, unless the design needs it. Only
+# Liberty cells are compared, since the flow's set_dont_use reaches no other (the kit's *xp*
+# also names the half-site filler, which stays approved as fill).
+set exceptions {
+    SDF* "scan flip-flop: the design has full scan, and the scan swap puts one in place of every flop"
+    ICG* "integrated clock gate: the design's clock gating instantiates ICGx1, which the repairs may size"
+}
+if {[catch {read_text $flow_config} flow_settings]} { fail "cannot read $flow_config" }
+set flow_settings [string map [list \\\n " "] $flow_settings]
+set kit_patterns {}
+set kit_sets 0
+foreach {match operator value} [regexp -all -inline -line {^\s*export\s+DONT_USE_CELLS\s*(\+=|\?=|:=|=)(.*)$} $flow_settings] {
+    if {$operator ne "+="} { set kit_patterns {} }
+    lappend kit_patterns {*}$value
+    incr kit_sets
+}
+if {!$kit_sets || ![llength $kit_patterns]} { fail "the kit's flow sets no DONT_USE_CELLS in $flow_config" }
+
+set excepted {}
+foreach pattern $kit_patterns {
+    set missed {}
+    foreach cell [lsearch -all -inline -glob $logic_cells $pattern] {
+        if {[dict exists $barred $cell]} { continue }
+        set kept 0
+        foreach {exception reason} $exceptions {
+            if {[string match $exception $cell]} {
+                dict set excepted $cell $exception
+                set kept 1
+                break
+            }
+        }
+        if {!$kept} { lappend missed $cell }
+    }
+    if {[llength $missed]} {
+        fail "the kit's flow bars $pattern, and [llength $missed] of its cells are neither barred nor excepted here ([join [lrange $missed 0 3] {, }])"
+    }
+}
+foreach {exception reason} $exceptions {
+    if {$exception ni [dict values $excepted]} { fail "exception $exception keeps no cell that the kit's flow bars" }
+}
+
 set approved {}
 foreach cell [concat $logic_cells $physical_cells] {
     if {![dict exists $barred $cell]} { lappend approved $cell }
@@ -137,9 +180,8 @@ if {[lsearch $routing_layers $signal_top] >= [lsearch $routing_layers [lindex $s
 }
 
 # Against the kit's own flow settings the layer range may only shrink.
-set platform_config [read_text $platform/config.mk]
 foreach {name ours compare} [list MIN_ROUTING_LAYER $signal_bottom >= MAX_ROUTING_LAYER $signal_top <=] {
-    if {![regexp -line "^export\\s+$name\\s*\\??=\\s*(\\S+)" $platform_config -> theirs]} { fail "kit sets no $name" }
+    if {![regexp -line "^export\\s+$name\\s*\\??=\\s*(\\S+)" $flow_settings -> theirs]} { fail "kit sets no $name" }
     if {![expr "[lsearch $routing_layers $ours] $compare [lsearch $routing_layers $theirs]"]} {
         fail "$name $ours widens the kit's $theirs"
     }
@@ -194,4 +236,8 @@ append text "KIT_SUPPLY_LAYERS = [join $supply_layers]\n"
 append text "KIT_LAYER_RC = [file normalize $out/layer_rc.tcl]\n"
 write_text $out/kit.mk $text
 
+set kept [join [lmap {exception reason} $exceptions {
+    set text "$exception [llength [lsearch -all [dict values $excepted] $exception]]"
+}] {, }]
+puts "kit: the kit's flow bars [join $kit_patterns], and so do we but for the cells that the design needs ($kept)"
 puts "kit: [llength $approved] cells approved, [dict size $barred] barred, signals $signal_bottom..$signal_top, supply [join $supply_layers]"
