@@ -23,7 +23,7 @@ PLACED_IMAGE := $(LAYOUT_DIR)/kse_place.png
 
 FLOOR_SCRIPTS := flow/config.mk flow/stage_setup.tcl flow/layer_rc.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/pdn_check.tcl
-PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_SCRIPTS := flow/global_place_finish.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl
 CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl
 ROUTE_SCRIPTS := flow/global_route.tcl
 CTS_DEF := $(LAYOUT_RESULTS)/4_cts.def
