@@ -54,15 +54,19 @@ checks-cts-netlist:
 
 # SCAN SHIFT
 # The bench finds each chain's length by shifting, and the sum must equal the netlist's flop count.
-# Spare flops (spare_*) stand outside the chains by plan and are not counted.
+# Spare flops (spare_*) stand outside the chains by plan and are not counted, and there must be
+# exactly one for each spare group of flow/config.mk.
 SCAN_DIR := $(CHECKS_DIR)/scan
+SPARE_GROUPS := $(shell sed -n 's/^export SPARE_GROUPS = //p' flow/config.mk)
 
 # Runs the scan bench on a netlist: $(1) netlist, $(2) run folder.
 define scan_run
 mkdir -p $(2); \
 flops=$$(grep -E '^\s*(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)\s' $(1) | grep -vcE '_ASAP7_75t_(R|L|SL)\s+\\?spare_'); \
+spares=$$(grep -cE '^\s*(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)\s+\\?spare_' $(1)); \
+if [ "$$spares" -ne $(SPARE_GROUPS) ]; then echo "SCAN FAIL: $$spares spare flops in $(1), the plan has $(SPARE_GROUPS)" > $(2)/scan.log; false; else \
 $(call gate_files,$(2)/files.f,$(1) $(CURDIR)/tb/kse_scan_tb.sv); \
-$(CHECKS_POPPY) -f $(2)/files.f --top kse_scan_tb -nospecify --seed 1 +flops=$$flops > $(2)/scan.log 2>&1
+$(CHECKS_POPPY) -f $(2)/files.f --top kse_scan_tb -nospecify --seed 1 +flops=$$flops > $(2)/scan.log 2>&1; fi
 endef
 
 scan-shift: $(CHECKS_CELLS)/.done

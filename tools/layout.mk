@@ -30,8 +30,8 @@ CTS_DEF := $(LAYOUT_RESULTS)/4_cts.def
 GLOBAL_ROUTE_DEF := $(LAYOUT_RESULTS)/5_1_grt.def
 
 # The netlist is copied in as the flow's own synthesis result, and -o keeps make from running synthesis again.
-# The tree builder takes the skew limit and slew aim of flow/config.mk as options of its own, so
-# CTS_ARGS is made here from those settings.
+# The tree builder takes the skew limit, slew aim and reach of its own rule from flow/config.mk as
+# options of its own, so CTS_ARGS is made here from those settings.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(LAYOUT_DIR) \
@@ -40,7 +40,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(LAYOUT_THREADS) \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
 	SDC_FILE=$(FUNC_SDC) \
-	CTS_ARGS='-buf_list $$(CTS_BUF_LIST) -max_skew $$(CTS_SKEW_LIMIT_PS) -max_slew $$(CTS_SLEW_AIM_PS)' \
+	CTS_ARGS='-buf_list $$(CTS_BUF_LIST) -max_skew $$(CTS_SKEW_LIMIT_PS) -max_slew $$(CTS_SLEW_AIM_PS) -apply_ndr $$(CTS_BUILDER_RULE)' \
 	DONT_USE_CELLS="$(KIT_DONT_USE)" \
 	LAYER_PARASITICS_FILE=$(abspath flow/stage_setup.tcl) \
 	PRE_FINAL_REPORT_TCL=$(abspath tools/final_report.tcl) \
