@@ -11,7 +11,7 @@ help:
 	@echo "stages:    kit synth floorplan place cts global-route route final eco gds handoff"
 	@echo "checks:    sim model equiv equiv-placed check-placed check-floorplan scan-shift reset-x own-checks"
 	@echo "           check-handoff-views formal watch-mutants report-gate-enables"
-	@echo "           kit-bad check-cells check-cells-stages check-cells-bad"
+	@echo "           kit-bad check-cells check-cells-stages check-cells-bad check-cells-spares-bad stage-clock-trees"
 	@echo "sign-off:  test (the CI run), early, signoff (the whole release from a clean checkout)"
 
 # STAGE INCLUDES
@@ -25,6 +25,7 @@ include tools/ci.mk
 include signoff/checks/checks.mk
 include signoff/checks/handoff.mk
 include signoff/checks/approved_cells.mk
+include signoff/checks/stage_clock.mk
 include tests/formal.mk
 
 # SIGN-OFF
@@ -42,7 +43,7 @@ early: $(PLACED_DEF)
 # surviving event-crossing mutant and the watched runs on the gate mutants. Every step runs, and
 # the target fails if any failed. The own layout checks read the parasitics that the sign-off run
 # extracted at each corner, and the stage guard its worst setup slack.
-SIGNOFF_STEPS := signoff-run check-cells-stages check-cells-bad scan-shift reset-x own-checks check-handoff-views check-handoff-views-bad \
+SIGNOFF_STEPS := signoff-run check-cells-stages check-cells-bad check-cells-spares-bad scan-shift reset-x own-checks check-handoff-views check-handoff-views-bad \
   formal formal-bad watch-mutants report-gate-enables
 SIGNOFF_OUT := $(abspath $(BUILD)/signoff/kse)
 SIGNOFF_CHECK_INPUTS := SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
@@ -64,7 +65,7 @@ signoff-run:
 
 # CI
 # Each step runs whatever failed before it, and the last line counts the steps.
-CI_STEPS := signoff-ci kit-bad place check-cells check-cells-bad check-placed check-placed-bad equiv-placed early check-floorplan
+CI_STEPS := signoff-ci kit-bad place check-cells check-cells-bad check-cells-spares-bad check-placed check-placed-bad equiv-placed early check-floorplan
 
 test:
 	@passed=0; failed=0; \

@@ -588,6 +588,25 @@ every clock gate's test enable through a buffer tree. No chain ends on a synchro
 first stage. Shift runs at 10 ns with ``scan_en`` at 1, and the scan ports sit on the south
 edge with 2.5 ns of external delay.
 
+The 54 spare flops of section Spare cells are the one exception: they are scan flops outside
+the chains, with their scan enable and scan input tied low, so that a metal-only ECO can use
+one as a plain register. The scan shift check leaves them out of its count and fails unless
+there are exactly 54.
+
+Approved cells
+==============
+
+The kit script builds the approved cell list and the don't-use list from the installed kit. It
+bars every cell that the kit's own flow bars, with two exceptions that the design needs: scan
+flops (SDF*), because full scan puts one in place of every flop, and clock gates (ICG*), which
+the clock gating instantiates. Their SLVT versions stay barred for hold margin at FF, as do
+SLVT flops and latches, the flops without a scan twin and the fractional drives (``*xp*``,
+``*x1p*``). Every stage of the flow loads the don't-use list with its libraries, so that no
+stage or hook that inserts or sizes cells can reach a barred one. Our own approved-cell check
+holds every instance of the placed database (in CI) and of every saved stage database and the
+final one (in ``make signoff``) to the approved list, the SRAMs and the physical cells of that
+list, and it fails on any barred or unknown cell.
+
 Floorplan
 =========
 
@@ -648,6 +667,69 @@ Placement
 Every macro is flush with an edge or another macro, or at least 14 um from the next one.
 Room for about five hold buffers an input is kept at each macro's pin edge.
 
+Spare cells
+-----------
+
+From release 2.0 the block carries spare cells, so that a later logic change can be made in
+the metal layers only. They are put in by the placement hook right after the scan chains are
+stitched, in 54 groups on a 26 um grid over the core (6 columns by 9 rows). A group whose centre
+falls on a macro or its 3 um halo moves to the nearest free place beside it. Every point of the
+core outside the macros is then within 19.4 um of a group's centre.
+
+Each group holds the kinds below, all LVT, with every input tied low through the group's own
+TIELOx1. In all the groups hold 162 OA22, 108 AND4 and 108 NAND2. A change of release 1.2's size
+(32 OA22, 10 AND4 and one NAND2 at the lookup unit's L3 registers) takes the OA22 of 11 groups:
+on the first trial's placement (t20a) the 32nd nearest OA22 lies 54.8 um from those registers
+and the 10th nearest AND4 35.5 um, so such a change would have wires of up to about 55 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Kind
+     - Count
+     - Area (um2)
+   * - INVx2, BUFx2
+     - 2 each
+     - 0.262
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 2 each
+     - 0.700
+   * - AO21x1, OA21x2
+     - 1 each
+     - 0.190
+   * - AO22x1
+     - 2
+     - 0.262
+   * - OA22x2
+     - 3
+     - 0.437
+   * - AND4x1
+     - 2
+     - 0.204
+   * - SDFHx1 (scan flop)
+     - 1
+     - 0.365
+   * - TIELOx1
+     - 1
+     - 0.044
+   * - Group
+     - 23 cells
+     - 2.464
+
+The 54 groups add 1,242 cells and 133 um2, 1.0% of the standard-cell area. Outputs stay open.
+The names start with ``spare_`` followed by the group's column and row, so that a frozen check
+can except them. The gates and ties are dont_touch and are set FIRM once detailed placement has
+made them legal, so no repair sizes, moves or removes them. The spare flop has its clock on
+``core_clk``, as an ordinary register, because a flop with a tied clock is an unclocked
+register to the timer and the flow's constraint check stops on it. It is left out of dont_touch,
+since the tree builder stops on a dont_touch sink, and it stays outside the scan chains, so the
+scan shift check counts only the other flops. A metal-only ECO cuts a spare's inputs from the tie
+net and wires them, and its output, to the changed logic.
+
+The starting utilization stays that of the scan netlist with taps (52%). The spares count in the
+placed, routed and signed-off cell counts and areas, and in the utilization and SLVT figures
+measured on the layout.
 
 Sizes and margins
 =================
@@ -686,6 +768,15 @@ the slow corner gives 55 to 90 ps).
 
 Every port register is placed within a few microns of its pins. ``egress_ready`` feeds
 the egress queue's advance, a fanout of about 270 flops, within its 505 ps.
+
+Hold at the inputs is repaired against two edges. The sign-off times the inputs behind the
+constraints' driving cell (BUFx4), and the hand-off views time them from an ideal edge, which
+left release 1.1's views +0.6 ps of hold at FF on ``ingress_data[189]``. After the clock tree
+the flow repairs hold once more with the early arrival of the ingress and event inputs taken
+20 ps sooner, then sets it back. The views must keep at least +5 ps of hold at every corner in
+the functional mode, which our hand-off check judges, and the sign-off at least 0.
+``egress_ready`` and ``cancel_credit`` stay out of that pass, because their port buffers also
+start setup paths with little slack.
 
 SRAM paths
 ----------

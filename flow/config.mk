@@ -40,7 +40,12 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_finish.tcl
+# Spare groups on a 26 um grid leave every core point within 18.4 um of one, and within 20 um
+# where a group has moved off a macro (doc/plan.rst, section Spare cells).
+export SPARE_PITCH_UM = 26
+export SPARE_REACH_UM = 20
+export SPARE_GROUPS = 54
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
@@ -54,6 +59,13 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # (runs/clock_slew.rst). tools/layout.mk hands both to the tree builder.
 export CTS_SKEW_LIMIT_PS = 60
 export CTS_SLEW_AIM_PS = 60
+# Tree nets over 50 um: spacing (double spacing on M4 to M7, beside the tree builder's own rule on
+# its upper levels) or none, for the builder too (runs/clock_slew.rst).
+export CLOCK_WIRE_RULE ?= spacing
+export CTS_BUILDER_RULE = $(if $(filter none,$(CLOCK_WIRE_RULE)),none,half)
+# Hold at the data inputs is repaired as if they arrived this much early, which covers the
+# hand-off views' ideal input edge (doc/plan.rst, section Port budgets).
+export INPUT_HOLD_ALLOWANCE_PS = 20
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

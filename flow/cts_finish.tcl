@@ -162,47 +162,64 @@ foreach entry $attached {
 }
 utl::report "Clock tree: [llength $::sram_clock_pins] SRAM clock pins back on the tree through copies of tree cells, $gates of them through their gate"
 
-# WIDE RULE ON LONG CLOCK WIRES
-# Every tree net that spans more than 50 um gets a rule of twice the width and spacing on M4 to
-# M7, meant to halve its resistance there. The detailed router does not honour it: it writes
-# these wires at the least width, as taper and without the rule's spacing (slew-2 and
-# release-8, tools/logs/clock_tree.txt), because the cuts under them would have to be as wide
-# as the metal or the layer's width table lacks the doubled width. The rule still changes the routing in a way that
-# was not examined: with it the flow's setup slack at SS was +47.3 ps (slew-2), without it
-# +22.6 ps (slew-4), on the same path from u_ingress.l0_data into u_lookup.l1_compare_term
-# (runs/clock_slew.rst).
-create_ndr -name KSE_CLOCK_WIDE -width {M4:M7 *2} -spacing {M4:M7 *2}
-set wide_nets 0
-set pending [list [[$block findBTerm core_clk] getNet]]
-array set walked {}
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {$net eq "NULL" || [info exists walked([$net getName])]} {
-    continue
-  }
-  set walked([$net getName]) 1
-  set box [$net getTermBBox]
-  if {double([$box dx] + [$box dy]) / $dbu > 50.0} {
-    assign_ndr -ndr KSE_CLOCK_WIDE -net [$net getName]
-    incr wide_nets
-  }
-  foreach sink [$net getITerms] {
-    set master [[$sink getInst] getMaster]
-    if {![$sink isInputSignal] || [$master isBlock]} {
+# RULE ON LONG CLOCK WIRES
+# CLOCK_WIRE_RULE gives every tree net over 50 um a rule of double spacing on M4 to M7 (spacing),
+# or none, with which the tree builder adds no rule of its own either. Release 1.1's rule of double width as well was not kept by the detailed router, which
+# wrote those wires at the least width, as taper and without the spacing (runs/clock_slew.rst).
+if {$::env(CLOCK_WIRE_RULE) eq "spacing"} {
+  create_ndr -name KSE_CLOCK_SPACING -spacing {M4:M7 *2}
+  set pending [list [[$block findBTerm core_clk] getNet]]
+  array set walked {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [info exists walked([$net getName])]} {
       continue
     }
-    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      continue
+    set walked([$net getName]) 1
+    set box [$net getTermBBox]
+    if {double([$box dx] + [$box dy]) / $dbu > 50.0} {
+      assign_ndr -ndr KSE_CLOCK_SPACING -net [$net getName]
     }
-    foreach output [[$sink getInst] getITerms] {
-      if {[$output isOutputSignal]} {
-        lappend pending [$output getNet]
+    foreach sink [$net getITerms] {
+      set master [[$sink getInst] getMaster]
+      if {![$sink isInputSignal] || [$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        continue
+      }
+      foreach output [[$sink getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [$output getNet]
+        }
       }
     }
   }
+} elseif {$::env(CLOCK_WIRE_RULE) ne "none"} {
+  utl::error FLW 754 "CLOCK_WIRE_RULE is '$::env(CLOCK_WIRE_RULE)', not spacing or none."
 }
-utl::report "Clock tree: $wide_nets tree nets over 50 um routed with the wide rule"
+
+# The tree builder gives its upper levels a rule of its own unless told none, so the report
+# counts what the database holds.
+array set ruled {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    incr ruled([$rule getName])
+  }
+}
+set rules [lmap name [lsort [array names ruled]] {
+  set rule [$block findNonDefaultRule $name]
+  set layer_rule [$rule getLayerRule [[ord::get_db_tech] findLayer M5]]
+  format "%s on %d nets (M5 width %.3f, spacing %.3f um)" $name $ruled($name) \
+    [expr {double([$layer_rule getWidth]) / $dbu}] [expr {double([$layer_rule getSpacing]) / $dbu}]
+}]
+if {[llength $rules] == 0} {
+  utl::report "Clock tree: no non-default rule in the layout, every tree wire at the layer's own width and spacing"
+} else {
+  utl::report "Clock tree: non-default rules in the layout: [join $rules {; }]"
+}
 
 # TREE REPORT
 estimate_parasitics -placement
@@ -213,6 +230,26 @@ report_clock_latency
 # Setup is repaired at the slow corner, hold at both.
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# INPUT HOLD AGAINST AN IDEAL EDGE
+# The hand-off views time the inputs from an ideal edge, without the constraints' driving cell, and
+# release 1.1's views read +0.6 ps of hold at FF on ingress_data[189]. Hold at the ingress and
+# event inputs is repaired once more with their early arrival taken INPUT_HOLD_ALLOWANCE_PS
+# sooner, and the constraints' own arrival, from the same reference pin, is then set back.
+# egress_ready and cancel_credit stay out, because their port buffers also start setup paths with
+# little slack.
+set input_ports {
+  core_clk {ingress_data[*] ingress_valid}
+  os_clk {event_data[*] event_valid}
+}
+foreach {clock ports} $input_ports {
+  set reference($clock) [at_mean_arrival $clock]
+  set_input_delay {*}$reference($clock) -min -$::env(INPUT_HOLD_ALLOWANCE_PS) [get_ports $ports]
+}
+repair_timing_helper -hold
+foreach {clock ports} $input_ports {
+  set_input_delay {*}$reference($clock) -min 0 [get_ports $ports]
+}
 detailed_placement
 utl::info FLW 752 "Placement violations [check_placement -verbose]."
 

@@ -12,7 +12,8 @@ if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
   read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports scan_en]
   set scan_enables {}
-  foreach pin [get_pins -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *]] {
+  # The spare flops keep their scan enable tied low.
+  foreach pin [get_pins -of_objects [get_cells -quiet -filter "ref_name =~ SDFH* && name !~ spare_*" *]] {
     if {[get_property $pin lib_pin_name] eq "SE"} {
       lappend scan_enables $pin
     }

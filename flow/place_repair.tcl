@@ -1,3 +1,11 @@
+# SPARE CELLS
+# Detailed placement has made the spare groups legal. They stay where they are from now on.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # SETUP REPAIR AFTER PLACEMENT
 # Hold waits for the clock tree, so only setup is repaired here, then the cells are legalized again.
 estimate_parasitics -placement

@@ -156,9 +156,61 @@ script to stop:
 
 The script's cell lists and make variables are unchanged by this.
 
+Spare cells (cells-2 to cells-5)
+--------------------------------
+
+The check now also holds the spare groups to the plan in every database that contains
+``spare_*`` instances, and requires them from ``3_3_place_gp`` on. It reads the kinds of a
+group, their flavour, the tie and the clock port from ``flow/spares.tcl`` and the number of
+groups from ``SPARE_GROUPS`` in ``flow/config.mk``. Per kind, the count must be that number
+times the kind's count in a group, and every spare must keep the master that its name gives. Every
+input of a spare but the flop's clock must be on its group's ``spare_<c>_<r>_low`` net, that net
+must be driven by the group's tie alone and load spare inputs only, and no spare output may drive
+anything. The flop's clock is traced through buffers, inverters and clock gates and must reach
+the ``core_clk`` port. A database prints one INFO line with the spares by kind and FAIL lines
+for the first ten misses. On the final run's ``6_final`` only, the check reports the spare reach:
+the farthest core point outside the macros and their 3 um halo, on a 1 um grid, from the nearest
+group, where a group's place is the mean of its legalized cells' centres. The reach is reported
+and not held to a limit.
+
+cells-2 ran ``make check-cells-stages`` on the 22 databases of trial t20a (base and eco
+variants, read in place) with the main build's kit lists, in 11 s. Every database passes. The
+eight before ``3_3_place_gp`` hold no spare, and the 14 from it on hold all 1,242:
+
+.. code-block:: text
+
+   INFO eco/6_final spares: 1242 cells in 54 groups, INVx2 108, BUFx2 108, NAND2x1 108, NOR2x1 108, AND2x2 108, OR2x2 108, AO21x1 54, OA21x2 54, AO22x1 108, OA22x2 162, AND4x1 108, SDFHx1 54, TIELOx1 54
+   FIGURE spare_reach_um eco/6_final 19.8
+   INFO eco/6_final spare reach: 54 groups placed, farthest core point (2.2, 170.2) um is 19.8 um from spare_0_6
+
+The placement hook measured 19.4 um from the groups' planned centres on the same trial. The
+cells of a group lie right of and above its centre, and legalization moved them, so the reach
+from the placed cells is 0.4 um longer. Every database of t20a has 0 barred cells.
+
+``make check-cells-spares-bad`` (``tests/cases/spares_broken.tcl``) removes the first AND4x1
+spare and moves input B of an AND4x1 in the next group onto the first group's tie net, and
+requires the check to fail naming both. cells-3 ran it from t20a's ``3_place``:
+
+.. code-block:: text
+
+   FAIL base/3_place: 107 AND4x1, not 108
+   FAIL base/3_place: spare_0_1_and4x1_1/B is on spare_0_0_low, not spare_0_1_low
+   FAIL base/3_place: spare_0_0_and4x1_1 is missing
+   FAIL base/3_place: 3 spare misses
+   APPROVED CELLS FAIL
+   PASS check-cells fails on spare_0_0_and4x1_1 removed and spare_0_1_and4x1_1/B moved off its tie
+
+cells-4 ran ``make check-cells-bad`` from the same ``3_place``, which still fails on the one
+swapped inverter alone (``_4021_``). cells-5 was a one-off edit of a copy of t20a's eco
+``6_final``, not kept as a test, with a spare inverter swapped to the RVT flavour, a spare
+output joined to another group's tie net, a flop clock moved to its tie net, a logic inverter's
+input moved to a tie net and one tie removed. The check named each of them (9 misses). On
+release-9's ``3_4_place_resized`` the check now fails, because release 1.1 has no spares.
+
 What was not run
 ----------------
 
 No layout was built. The fix (the don't-use list applied in every stage) and the target of no
 barred cell in any stage are left for the next build, and so is the timing that the repair
-reaches without the barred kinds. The check was not run on a database with spare cells.
+reaches without the barred kinds. The spare part of the check was run on trial t20a only, not
+in a ``make signoff`` run.

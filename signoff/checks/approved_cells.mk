@@ -1,12 +1,15 @@
 # APPROVED CELLS
 # Every instance of a layout database must be an approved cell of the kit (taps, fill, decaps and
-# ties among them) or one of its SRAM macros. The databases are read by the flow's router, one
-# session for each. This file uses the variables of tools/layout.mk and flow/kit/kit.mk.
+# ties among them) or one of its SRAM macros. From 3_3_place_gp on, the spare groups must also be
+# there as the placement hook put them in: the check reads the kinds of a group from that hook and
+# the number of groups from SPARE_GROUPS in flow/config.mk. The databases are read by the flow's
+# router, one session for each. This file uses the variables of tools/layout.mk and flow/kit/kit.mk.
 
 CELLS_SCRIPT := $(abspath signoff/checks/approved_cells.tcl)
 CELLS_DIR ?= $(LAYOUT_DIR)/approved_cells
 CELLS_MACROS := $(basename $(notdir $(KIT_MACRO_LEFS)))
 CELLS_PLACED ?= $(LAYOUT_RESULTS)/3_place.odb
+CELLS_SPARES := $(abspath flow/spares.tcl)
 
 # Every database that the stock flow saves must be there, and any other that a stage saves is
 # checked too. The final run's databases follow where it is not the base run.
@@ -16,12 +19,16 @@ CELLS_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 
 CELLS_STAGE_DATABASES ?= $(sort $(CELLS_STAGES:%=$(LAYOUT_RESULTS)/%.odb) $(wildcard $(LAYOUT_RESULTS)/*.odb)) \
   $(if $(filter $(LAYOUT_RESULTS),$(FINAL_RESULTS)),,$(sort $(FINAL_RESULTS)/6_final.odb $(wildcard $(FINAL_RESULTS)/*.odb)))
 
-# $(1) databases, $(2) log. The router's output stays in the log, and a run that stops without a
-# verdict fails.
+# The spare reach walks the whole core on a 1 um grid, so it is measured on the final database only.
+CELLS_REACH_DATABASE ?= $(FINAL_RESULTS)/6_final.odb
+
+# $(1) databases, $(2) log, $(3) the database to measure the spare reach on, if any. The router's
+# output stays in the log, and a run that stops without a verdict fails.
 define cells_check
 mkdir -p $(dir $(2)); \
 $(LAYOUT_FLOW) run RUN_SCRIPT=$(CELLS_SCRIPT) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) \
   APPROVED_CELLS=$(KIT_DIR)/cells.txt BARRED_CELLS=$(KIT_DIR)/dont_use.tsv MACRO_CELLS="$(CELLS_MACROS)" \
+  SPARE_SCRIPT=$(CELLS_SPARES) $(if $(3),SPARE_REACH_DATABASE=$(3)) \
   CELL_DATABASES="$(1)" > $(2) 2>&1; status=$$?; \
 grep -E '^(FIGURE|INFO|PASS|FAIL) ' $(2); \
 if [ $$status -eq 0 ] && grep -qx 'APPROVED CELLS PASS' $(2); then echo "APPROVED CELLS PASS"; else \
@@ -29,13 +36,13 @@ if [ $$status -eq 0 ] && grep -qx 'APPROVED CELLS PASS' $(2); then echo "APPROVE
   echo "APPROVED CELLS FAIL"; false; fi
 endef
 
-.PHONY: check-cells check-cells-stages check-cells-bad
+.PHONY: check-cells check-cells-stages check-cells-bad check-cells-spares-bad
 
 check-cells:
 	@$(call cells_check,$(CELLS_PLACED),$(CELLS_DIR)/cells_placed.log)
 
 check-cells-stages:
-	@$(call cells_check,$(CELLS_STAGE_DATABASES),$(CELLS_DIR)/cells_stages.log)
+	@$(call cells_check,$(CELLS_STAGE_DATABASES),$(CELLS_DIR)/cells_stages.log,$(CELLS_REACH_DATABASE))
 
 # BAD CASE
 # One inverter of the placed database becomes INVxp33, and the check must name it and fail on it
@@ -60,3 +67,27 @@ check-cells-bad:
 	  && grep -qF "first misses: $$instance ($(CELLS_BAD_MASTER))" $(CELLS_BAD_DIR)/verdict.log \
 	  || { echo "FAIL check-cells did not fail on $$instance alone, see $(CELLS_BAD_DIR)/verdict.log"; exit 1; }; \
 	echo "PASS check-cells fails on $$instance as $(CELLS_BAD_MASTER)"
+
+# One spare of the placed database is removed and an input of a spare in another group is moved
+# to the first group's tie net. The check must fail and name both.
+CELLS_SPARES_BAD_DIR := $(CELLS_DIR)/spares_bad
+CELLS_SPARES_BAD_INPUT ?= $(CELLS_PLACED)
+
+check-cells-spares-bad:
+	@rm -rf $(CELLS_SPARES_BAD_DIR)
+	@mkdir -p $(CELLS_SPARES_BAD_DIR)/base
+	@$(LAYOUT_FLOW) WORK_HOME=$(CELLS_SPARES_BAD_DIR) run RUN_SCRIPT=$(abspath tests/cases/spares_broken.tcl) \
+	  RUN_LOG_NAME_STEM=spares_broken CELLS_INPUT=$(CELLS_SPARES_BAD_INPUT) \
+	  CELLS_OUTPUT=$(CELLS_SPARES_BAD_DIR)/base/3_place.odb > $(CELLS_SPARES_BAD_DIR)/spares_broken.log 2>&1 \
+	  || { tail -5 $(CELLS_SPARES_BAD_DIR)/spares_broken.log; echo "FAIL check-cells-spares-bad: no bad database"; exit 1; }
+	@removed=$$(sed -n 's/^removed \([^ ]*\) .*/\1/p' $(CELLS_SPARES_BAD_DIR)/spares_broken.log); \
+	moved=$$(sed -n 's/^moved \([^ ]*\) .*/\1/p' $(CELLS_SPARES_BAD_DIR)/spares_broken.log); \
+	if [ -z "$$removed" ] || [ -z "$$moved" ]; then echo "FAIL check-cells-spares-bad: the bad database names no change"; exit 1; fi; \
+	if ( $(call cells_check,$(CELLS_SPARES_BAD_DIR)/base/3_place.odb,$(CELLS_SPARES_BAD_DIR)/cells_bad.log) ) \
+	  > $(CELLS_SPARES_BAD_DIR)/verdict.log; then \
+	  cat $(CELLS_SPARES_BAD_DIR)/verdict.log; echo "FAIL check-cells passed a database without $$removed and with $$moved off its tie"; exit 1; fi; \
+	grep -E '^(INFO base/3_place spares|FAIL|APPROVED)' $(CELLS_SPARES_BAD_DIR)/verdict.log; \
+	grep -qE "^FAIL base/3_place: $$removed is missing$$" $(CELLS_SPARES_BAD_DIR)/verdict.log \
+	  && grep -qE "^FAIL base/3_place: $$moved is on " $(CELLS_SPARES_BAD_DIR)/verdict.log \
+	  || { echo "FAIL check-cells did not name $$removed and $$moved, see $(CELLS_SPARES_BAD_DIR)/verdict.log"; exit 1; }; \
+	echo "PASS check-cells fails on $$removed removed and $$moved moved off its tie"

@@ -16,6 +16,10 @@ HANDOFF_SPEF_FF ?= $(HANDOFF_VIEWS)/kse_fast.spef
 HANDOFF_SDC_func ?= $(HANDOFF_VIEWS)/kse_func.sdc
 HANDOFF_SDC_shift ?= $(HANDOFF_VIEWS)/kse_shift.sdc
 
+# Hold that the views keep in the functional mode, against an ideal input edge (the plan, section
+# Port budgets).
+HANDOFF_HOLD_MIN_PS := 5
+
 HANDOFF_CHECK_CORNERS := SS TT FF
 HANDOFF_CHECK_MODES := func shift
 HANDOFF_RUNS := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(foreach mode,$(HANDOFF_CHECK_MODES),check-handoff-views-$(corner)-$(mode)))
@@ -36,7 +40,8 @@ $(HANDOFF_RUNS): check-handoff-views-%:
 	$(call layout_check,handoff_views.tcl,$(HANDOFF_CHECK_DIR)/$*.log,\
 	  BLOCK=kse CORNER=$(handoff_corner) MODE=$(handoff_mode) KIT_LEFS="$(LAYOUT_CHECKS_LEFS)" \
 	  KIT_LIBS="$(LIBS_$(handoff_corner))" BLOCK_LEF=$(HANDOFF_LEF) BLOCK_LIB=$(HANDOFF_LIB_$(handoff_corner)) \
-	  NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_SPEF_$(handoff_corner)) SDC=$(HANDOFF_SDC_$(handoff_mode)))
+	  NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_SPEF_$(handoff_corner)) SDC=$(HANDOFF_SDC_$(handoff_mode)) \
+	  VIEW_HOLD_MIN_PS=$(HANDOFF_HOLD_MIN_PS))
 
 # The slow corner's SPEF loses the net of ingress_valid, a port net with loads.
 HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
@@ -50,3 +55,10 @@ check-handoff-views-bad:
 	$(call expect_failure,-f $(HANDOFF_CHECKS_MAKEFILE) check-handoff-views-SS-func \
 	  HANDOFF_SPEF_SS=$(HANDOFF_BAD_DIR)/net_removed.spef HANDOFF_CHECK_DIR=$(HANDOFF_BAD_DIR),\
 	  $(HANDOFF_BAD_DIR)/check.log,FAIL .* loaded nets without parasitics)
+
+# A margin of 1 ns is more than any hold on the views can keep, so the fast corner must fail on it.
+.PHONY: check-handoff-views-hold-bad
+check-handoff-views-bad: check-handoff-views-hold-bad
+check-handoff-views-hold-bad:
+	$(call expect_failure,-f $(HANDOFF_CHECKS_MAKEFILE) check-handoff-views-FF-func HANDOFF_HOLD_MIN_PS=1000 \
+	  HANDOFF_CHECK_DIR=$(HANDOFF_BAD_DIR)/hold,$(HANDOFF_BAD_DIR)/hold_check.log,FAIL hold .* ps on the views at FF)

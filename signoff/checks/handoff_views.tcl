@@ -208,9 +208,21 @@ foreach {check delay} {setup max hold min} {
   if {![string is double -strict $slack]} {
     fail_check "no $check slack in mode $mode"
   }
+  set worst($check) $slack
   puts [format "FIGURE %s_slack_ps_%s %.1f" $check $tag $slack]
   puts [format "INFO worst %s path: %s to %s" $check [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]]
+}
+
+# HOLD ON THE VIEWS
+# The views time the inputs from an ideal edge. In the functional mode their worst hold must keep
+# the plan's margin, which the flow's input hold repair aims at.
+if {$mode eq "func"} {
+  set hold_min [input_value VIEW_HOLD_MIN_PS]
+  if {$worst(hold) < $hold_min} {
+    fail_check [format "hold %.1f ps on the views at %s, under the %s ps margin" $worst(hold) $corner $hold_min]
+  }
+  puts [format "PASS hold %.1f ps on the views at %s (at least %s)" $worst(hold) $corner $hold_min]
 }
 
 puts "PASS views of $block_name load at $corner in mode $mode, fully annotated and constrained"

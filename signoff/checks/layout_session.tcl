@@ -71,8 +71,14 @@ proc read_parasitics {name} {
       incr partial_clock
     }
   }
+  # A stage's own estimate (PARASITICS_ESTIMATE=1, for the stage reports only) leaves out the
+  # nets that it does not price, such as those of tie cells, so there a miss is told, not failed.
   if {$missing + $partial_clock > 0} {
-    fail_check "$missing drivers without parasitics and $partial_clock clock pins unannotated from $::env($name)"
+    if {[info exists ::env(PARASITICS_ESTIMATE)] && $::env(PARASITICS_ESTIMATE) eq "1" && $partial_clock == 0} {
+      puts "INFO $missing drivers without parasitics in the stage estimate $::env($name)"
+    } else {
+      fail_check "$missing drivers without parasitics and $partial_clock clock pins unannotated from $::env($name)"
+    }
   }
   if {$partial > 0} {
     puts "INFO $partial data drivers annotated only in part from $::env($name), none of them at a clock pin"
