@@ -390,3 +390,103 @@ drives such as ``INVxp33`` and ``OAI22xp33``) in release 1.1's final netlist, wh
 synthesized netlist has none: the placement's repair of release 1.1 sizes cells into them. The
 layout routes and passes the sign-off with them; the frozen flow of release 1.2 keeps them, and
 the README lists the point as open.
+The flow of release 2.0 (commit d249f04 and its tools commits) fixes this: every stage loads the
+don't-use list, and the approved-cell check counts barred cells in every stage database
+(``runs/approved_cells.rst``).
+
+Release 2.0
+-----------
+
+The plan of release 2.0 was reviewed once, before the first full layout, by one reviewer who
+read the working tree (spare cells, the don't-use list in every stage, the clock rule, the input
+hold allowance) against the flow, our own checks and the sign-off, timed the first trials in
+sessions of their own and ran our equivalence job on release 1.1's netlist with the spare groups
+added (equivalent). The review looked for what breaks between the parts. Rows R1 to R11 come
+from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 37 16
+
+   * - ID
+     - Case examined
+     - Finding
+     - Conclusion
+     - Covered by
+   * - R1
+     - With ``CLOCK_WIRE_RULE`` none the tree hook reported no rule, yet the tree builder had put
+       its own double-spacing rule on 54 upper-level nets (t20b), and release 1.1 had 37 such nets
+       beside its wide rule. Release 1.1's "+22.6 ps without the rule" had a rule too.
+     - fault, high
+     - The builder gets ``-apply_ndr none`` with the setting none, and the report line counts the
+       rules that the database holds.
+     - Done: t20d has no rule in its DEF; t20c's line reads CTS_NDR_0 on 41 nets and
+       KSE_CLOCK_SPACING on 116
+   * - R2
+     - Setting the inputs' early arrival back called ``at_mean_arrival`` again after the hold
+       repair had moved the arrivals, so the written constraints timed -min from another
+       reference pin than -max (2.3 ps of hold at FF given away on t20a).
+     - fault, high
+     - The reference is taken once per clock and used for both steps.
+     - Done in the tree hook (t20c)
+   * - R3
+     - The allowance covered ``egress_ready`` and ``cancel_credit``, whose port buffer also starts
+       a setup path with +9.7 ps at SS on t20a's tree stage, and nothing judged the views' +5 ps.
+     - hazard, medium
+     - The allowance takes the ingress and event inputs only. The hand-off check judges the
+       views' hold in the functional mode against 5 ps, with a bad case at 1 ns.
+     - Done: hand-off check and its bad case (release run)
+   * - R4
+     - The plan said the spares cover a change of release 1.2's size within four groups. Four
+       groups hold 12 OA22 and 8 AND4, and on t20a the 32nd nearest OA22 lies 54.8 um from the
+       L3 registers.
+     - fault, medium
+     - The plan now states the real reach. No ECO was mapped onto the spares.
+     - Plan, section Spare cells
+   * - R5
+     - The shift views' constraints set case 1 on every scan flop's enable, the spare flops'
+       tied enables too.
+     - fault, low
+     - The spare flops are left out.
+     - Done in the hand-off script
+   * - R6
+     - Nothing checked that the spares survive and stay tied to the end.
+     - hazard, medium
+     - The approved-cell check holds every database from global placement on to the planned
+       spares by kind, master, tie, flop clock and open outputs, with a bad case.
+     - Done: cells-2 to cells-5 on t20a, ``check-cells-spares-bad``
+   * - R7
+     - The 54 spare flops are scan flops outside the chains, and the scan check's exclusion by
+       name had no bound.
+     - hazard, medium
+     - The plan states the exception, and the scan check fails unless exactly 54 flops are left
+       out.
+     - Done: scan shift on t20a (16 chains, 15,999 flops)
+   * - R8
+     - Every repair warns about the 54 spare ties' fanout (57 pins each), which can hide another
+       tie's warning.
+     - note, low
+     - Kept, since one tie a group is the plan. The warning count is 54 in every stage log read.
+     - Not judged by a check
+   * - R9
+     - The spare reach was measured from the planned group centres, before legalization.
+     - note, low
+     - The approved-cell check now also reports the reach from the placed cells on the final
+       layout.
+     - cells-2 (19.8 um on t20a)
+   * - R10
+     - The stock detailed-placement stage sources the platform's layer RC after our stage setup,
+       so the repair in its hook estimates with the platform's values. This was so in release
+       1.1 too.
+     - hazard, low
+     - Left as it is, since changing it would change the placement repair of every layout.
+       Listed as open.
+     - Not fixed
+   * - R11
+     - Smaller points: a group is 21 gates, a flop and a tie; the LVT spares lower the SLVT share
+       by about 0.4 points; the issue's 10% idle power target lies under the specification's 15%.
+     - note, low
+     - The plan counts 23 cells a group. The SLVT and idle power figures are reported against
+       both numbers.
+     - Release record
+

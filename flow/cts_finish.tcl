@@ -233,14 +233,15 @@ repair_timing_helper -hold
 
 # INPUT HOLD AGAINST AN IDEAL EDGE
 # The hand-off views time the inputs from an ideal edge, without the constraints' driving cell, and
-# release 1.1's views read +0.6 ps of hold at FF on ingress_data[189]. Hold at the ingress and
-# event inputs is repaired once more with their early arrival taken INPUT_HOLD_ALLOWANCE_PS
+# release 1.1's views read +0.6 ps of hold at FF on ingress_data[189]. Hold at the ingress, event
+# and scan inputs is repaired once more with their early arrival taken INPUT_HOLD_ALLOWANCE_PS
 # sooner, and the constraints' own arrival, from the same reference pin, is then set back.
 # egress_ready and cancel_credit stay out, because their port buffers also start setup paths with
 # little slack.
 set input_ports {
-  core_clk {ingress_data[*] ingress_valid}
-  os_clk {event_data[*] event_valid}
+  core_clk {ingress_data[*] ingress_valid scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+    scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}
+  os_clk {event_data[*] event_valid scan_in[15]}
 }
 foreach {clock ports} $input_ports {
   set reference($clock) [at_mean_arrival $clock]

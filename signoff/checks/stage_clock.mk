@@ -9,7 +9,8 @@ STAGE_ESTIMATE_4_cts := placement
 STAGE_ESTIMATE_5_1_grt := global_routing
 
 .PHONY: stage-clock-trees $(STAGE_CLOCK_STAGES:%=stage-clock-tree-%) stage-clock-tree-final
-stage-clock-trees: $(STAGE_CLOCK_STAGES:%=stage-clock-tree-%) stage-clock-tree-final
+stage-clock-trees:
+	@$(MAKE) --no-print-directory -k $(STAGE_CLOCK_STAGES:%=stage-clock-tree-%) stage-clock-tree-final
 
 $(STAGE_CLOCK_STAGES:%=stage-clock-tree-%): stage-clock-tree-%:
 	@mkdir -p $(STAGE_CLOCK_DIR)/$*
