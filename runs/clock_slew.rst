@@ -240,3 +240,109 @@ at FF +9.5 ps (release-7 +9.5); shift setup at SS +534.0 ps. The register clock 
 46.1 ps of slew at TT (release-7 43.6), the sign-off's skew 26.8 ps, and the power 66.8 mW
 (release-7 66.7). The stage guard's two figures on slew-2 are +55.6 ps extracted against the
 flow's +47.3 ps.
+
+Clock rule of release 2.0 (t20a to t20e)
+----------------------------------------
+
+Release 1.1's wide rule was not kept by the router, and its figures were not clean either: the
+tree builder puts a double-spacing rule of its own (CTS_NDR_0) on its upper levels unless told
+otherwise, so release 1.1's routed DEF holds 37 such nets beside 106 of the wide rule, and
+slew-4's "+22.6 ps without the rule" had a rule too (design review R1). Release 2.0 offers two
+settings of ``CLOCK_WIRE_RULE``. With ``spacing`` every tree net over 50 um gets
+KSE_CLOCK_SPACING, double spacing at the layer's own width on M4 to M7, beside the builder's own
+rule. With ``none`` the builder gets ``-apply_ndr none`` and no net carries a rule. The tree
+hook's report line counts the rules that the database holds.
+
+t20c and t20d are the same flow (commit d249f04 with the input hold allowance on the ingress and
+event inputs) built with ``make gds`` from the RTL, t20c with ``spacing`` and t20d with ``none``.
+t20a and t20b were the same pair one step earlier, with the builder's rule left on in both.
+
+.. code-block:: text
+
+   t20c  Clock tree: non-default rules in the layout: CTS_NDR_0 on 41 nets (M5 width 0.024,
+         spacing 0.048 um); KSE_CLOCK_SPACING on 116 nets (M5 width 0.024, spacing 0.048 um)
+   t20c  [WARNING DRT-9920] The spacing of a non-default rule is not kept at 5 places; ...
+         [INFO DRT-9922] 90 um of the wire of nets with a non-default rule are written as TAPER.
+   t20d  Clock tree: no non-default rule in the layout, every tree wire at the layer's own
+         width and spacing
+
+The router keeps the spacing rule: 90 um of the ruled wire is written as taper, next to pins,
+where release 1.1 wrote all 9,154 um of its wide rule so (``tools/logs/clock_tree.txt``). t20d's
+DEF has no NONDEFAULTRULES section.
+
+Our clock-tree check ran at each stage (``make stage-clock-trees``): on the tree stage and the
+global route with each stage's own estimate as parasitics, and on the final layout with the
+flow's extraction, whose one SPEF stands for every corner. Figures are insertion, skew and the
+worst tree-pin slew in ps, functional mode (the shift mode gave the same everywhere).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Stage
+     - SS, spacing
+     - SS, none
+     - TT, spacing
+     - TT, none
+     - FF, spacing
+     - FF, none
+   * - Clock tree
+     - 308.5 / 35.8 / 59.3
+     - 308.5 / 35.8 / 59.3
+     - 225.4 / 29.2 / 48.7
+     - 225.4 / 29.2 / 48.7
+     - 178.8 / 25.6 / 47.1
+     - 178.8 / 25.6 / 47.1
+   * - Global route (estimate)
+     - 324.8 / 47.1 / 93.4
+     - 317.8 / 40.5 / 66.9
+     - 245.1 / 46.0 / 90.4
+     - 233.2 / 33.9 / 58.1
+     - 202.8 / 48.5 / 92.2
+     - 185.4 / 29.7 / 55.8
+   * - Routed (flow's extraction)
+     - 302.5 / 35.9 / 61.8
+     - 304.3 / 34.9 / 62.2
+     - 222.0 / 30.6 / 46.2
+     - 223.0 / 29.5 / 54.6
+     - 176.9 / 27.5 / 43.2
+     - 177.6 / 26.8 / 52.3
+
+The rule is given after the tree is built, so the tree stage is the same in both. The global
+route's estimate prices the ruled nets far slower, 93 ps of slew at a clock gate's input
+(``u_cancel_queue.g_due_input[0].u_gate``) against 67 ps, and would fail the 70 ps limit; that
+estimate was not examined further, because after detailed routing the difference is gone. On the
+routed layouts the rule gives 1 to 2 ps less insertion and, at TT and FF, 8 to 9 ps less slew,
+where t20d's worst pin is a trunk buffer's input (``clkbuf_2_0__f_u_compiler__01961_/A``) and
+t20c's a leaf. At SS the worst pin is the same leaf register in both, at 62 ps.
+
+Setup at SS, the flow's final report after the ECO stage: t20c +32.6 ps, t20d +20.8 ps (t20a
++29.8, t20b +19.7). The worst endpoints differ, and each is met with room in the other layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (SS, flow's parasitics)
+     - t20c: launch, capture, slack
+     - t20d: launch, capture, slack
+   * - ``u_window.entry_key[21][48]`` to ``check_match[21]``
+     - 288.8, 1221.3, +27.9
+     - 291.4, 1223.4, +60.9
+   * - ``u_window.head`` to ``u_shadow.write_key[0][17]``
+     - 287.6, 1208.9, +64.1
+     - 290.6, 1209.8, +20.2
+   * - ``u_ingress.l0_data`` to ``u_lookup.l1_compare_term[22]``
+     - 276.0, 1214.4, +27.0
+     - 279.7, 1216.0, +44.9
+
+The clock edges of every path move by 3 ps at most between the two layouts, and the difference
+between capture and launch by 2 ps at most. The slack moves by up to 45 ps in the data arrival:
+on t20d the compiler's write path into ``u_group_table`` (t20b) and the window-to-shadow path
+were rebuilt by the repairs with weaker or slower cells, on t20c other paths were. So the setup
+difference between the pairs is the spread of the repairs' outcome on a different routing, not an
+effect of the rule on the clock. The same holds for slew-2 against slew-4 of release 1.1, whose
+worst paths were register to register as here.
+
+We keep ``spacing``: the router writes it, it takes 8 to 9 ps off the trunk's slew at TT and FF,
+and it costs nothing measurable in setup or routing (0 violations, 17 and 12 global-route
+overflow tracks on t20a and t20b, both with free tracks). Release 2.0 is built with it.
