@@ -205,3 +205,18 @@ handoff: $(FINAL_GDS) flow/handoff.tcl flow/handoff_extract.tcl
 	$(call handoff_views,$(FINAL_DIR),$(HANDOFF_DIR),handoff)
 
 .PHONY: route final eco gds handoff
+
+# PICTURES FOR THE DOCUMENTS
+# The routed layout and the spare cells over the placement, drawn by openroad from the final DEF,
+# then scaled to 600 pixels by ImageMagick: doc/kse_route.png and runs/spares.png are copies.
+SPARE_IMAGE := $(FINAL_DIR)/kse_spares.png
+
+$(SPARE_IMAGE): $(FINAL_GDS) flow/spare_image.tcl
+	@QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) FLOW_VARIANT=$(FINAL_VARIANT) OPENROAD_EXE=$(OPENROAD) run \
+		RUN_SCRIPT=$(abspath flow/spare_image.tcl) RUN_LOG_NAME_STEM=6_spare_image DEF_FILE=$(FINAL_DIR)/kse.def \
+		IMAGE_FILE=$@
+
+.PHONY: doc-images
+doc-images: $(SPARE_IMAGE)
+	convert $(FINAL_DIR)/kse_route.png -resize 600x -colors 128 $(FINAL_DIR)/kse_route_doc.png
+	convert $(SPARE_IMAGE) -resize 600x -colors 128 $(FINAL_DIR)/kse_spares_doc.png
