@@ -12,6 +12,7 @@ help:
 	@echo "checks:    sim model equiv equiv-placed check-placed check-floorplan scan-shift reset-x own-checks"
 	@echo "           check-handoff-views formal watch-mutants report-gate-enables"
 	@echo "           kit-bad check-cells check-cells-stages check-cells-bad check-cells-spares-bad stage-clock-trees"
+	@echo "pictures:  doc-images"
 	@echo "sign-off:  test (the CI run), early, signoff (the whole release from a clean checkout)"
 
 # STAGE INCLUDES
