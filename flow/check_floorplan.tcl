@@ -352,20 +352,25 @@ proc scan_loads {net} {
   return $found
 }
 
+# The spare flops stand outside the chains by plan, one for each spare group.
 set scan_flops {}
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [$inst findITerm GCLK] ne "NULL"} {
     continue
   }
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[$inst findITerm SI] ne "NULL"} {
     lappend scan_flops $inst
   } else {
     lappend plain_flops [$inst getName]
   }
 }
 hold {[llength $plain_flops] == 0} "[llength $scan_flops] scan flops, [llength $plain_flops] without scan"
+hold {$spare_flops == $::env(SPARE_GROUPS)} "$spare_flops spare flops outside the chains ($::env(SPARE_GROUPS) planned)"
 
 set chained 0
 set core_lengths {}
