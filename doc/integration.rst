@@ -99,6 +99,39 @@ Release 1.2 changes one rule of the specification after freeze: bit 6 of ``egres
   (its final DEF equals release-8's), the ECO on it, the views of both and both sign-offs with
   every own script.
 
+Release 2.0
+===========
+
+Release 2.0 is a new layout, built from the RTL to GDS again (release-10). For the chip:
+
+* The verdict byte is release 1.2's (bit 6, ``block_new``, from every matching slot), now in
+  the RTL. Every other port behaviour, the latency and the order rate are unchanged.
+* The ports, their clocks and budgets, the outline and every pin shape and place are those of
+  release 1.1 and 1.2: the PINS section of release-10's final DEF equals release 1.1's byte for
+  byte, and the die is 155.466 by 217.620 um.
+* The netlist carries 54 spare groups named ``spare_<column>_<row>_*`` on a 26 um grid, each
+  with 21 gates (INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AO21x1, OA21x2, AO22x1, OA22x2,
+  AND4x1, all LVT), one SDFHx1 and one TIELOx1 whose output ties every spare input low. The
+  spare flops are clocked by ``core_clk`` and stand outside the scan chains, so the chip's
+  scan patterns see 15,999 chained flops as before. Spare outputs are open. A metal-only change
+  of the block can use them (*Orpiment-KSE plan*, section Spare cells).
+* Every cell is on the approved list: no stage of the layout holds a cell of the don't-use
+  list (release 1.1's final netlist held 17,721), and scan flops and clock gates are the only
+  cells used that the kit's own flow bars (*Orpiment-KSE plan*, section Approved cells).
+* Long clock-tree wires carry a double-spacing rule that the router keeps, so the insertion
+  figures of section Insertion delay and slew now come from a tree whose trunk is ruled as
+  drawn.
+* Hold at the inputs is repaired against the hand-off views' ideal edge as well as against the
+  BUFx4 of the constraints. On release-10's views the worst hold in the functional mode is
+  +8.6 ps at FF, on an internal scan-input path (release 1.1: +0.6 ps on ``ingress_data[189]``),
+  and every input's hold is larger.
+* The sign-off's setup slack at SS is +37.0 ps (release 1.1 and 1.2: +55.6 ps), on the same
+  register-to-register path family as before, from ``u_ingress.l0_data[47]`` into
+  ``u_lookup.l1_compare_term[44]``; hold at FF is +8.6 ps (``hold_slack_ns``) and the workload
+  power 67.3 mW (``power_mw``, estimate).
+* The figures of the sections below are release-8's unless they name release-10.
+
+
 Hand-off views
 ==============
 

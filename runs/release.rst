@@ -753,3 +753,109 @@ and bench on the patched copy among them.
    make: *** [Makefile:78: signoff] Error 1
 
 Every other step of both lanes passed.
+
+Release run of release 2.0 (release-10)
+=======================================
+
+release-10 is ``make signoff`` on a clean clone of commit 29fe4fc (release 2.0: the verdict
+byte change in the RTL, the don't-use list in every stage, the spare groups, the spacing rule on
+long clock wires, input hold against the views' ideal edge, and the record of t20e), in a build
+folder of its own under ``/var/cache``, with the shared lock beside the clone. It built the
+block from the RTL to GDS in 7.5 minutes, and its final DEF equals the trial t20e's byte for
+byte (``clock_slew.rst``), whose whole sign-off (t20e-rec) wrote the record.
+
+The sign-off step gave SIGNOFF PASS with 29 passed and the record compared with
+``runs/signoff.csv`` (17 of 17). Setup at SS +37.0 ps (TT +204.8, FF +261.7), hold at FF
++8.6 ps (SS +21.4, TT +16.6), shift setup at SS +525.9 ps, register clock-pin slew at TT
+45.7 ps, workload power 67.3 mW (45.9 mW in the SRAMs), static drop VDD 1.02% (7.17 mV) and
+VSS 0.98% (6.88 mV), 85,605 cells after synthesis and 98,154 placed, mutants 28 of 30 and 17 of
+20, coverage 100% of lines and 97.59% of branches, 0 DRC markers beyond the stock rules and 0
+router violations. The RTL comparison again rests ten points on random cycles:
+
+.. code-block:: text
+
+   note: not a full proof: 10 of 49225 compare points rest on 20000 random cycles (u_window.due_count[0], u_window.due_count[1], u_window.due_count[2] and 7 more)
+   PASS  mutants      2 of 2 items passed, 3091 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst setup path at SS runs from ``u_ingress.l0_data[47]`` into
+``u_lookup.l1_compare_term[44]`` (``timing/func/SS/setup.rpt``): launch clock 276.9 ps, capture
+243.9 ps after the edge, 861 ps of data through the compare cone. Release-8's worst, +55.6 ps,
+was the same family into ``l1_compare_term[51]``.
+
+The approved-cell check read every stage database and the final one, with 0 barred cells in
+each and the 1,242 spares as planned from ``3_3_place_gp`` on; its two bad cases failed as they
+must:
+
+.. code-block:: text
+
+   APPROVED CELLS PASS
+   PASS check-cells fails on _4021_ as INVxp33_ASAP7_75t_R
+   PASS check-cells fails on spare_0_0_and4x1_1 removed and spare_0_1_and4x1_1/B moved off its tie
+   SCAN PASS: 16 chains, 15999 flops
+
+The four-state reset run passed on the RTL and the synthesized netlist with seeds 1 to 3. Our
+clock-tree check, on the sign-off's parasitics of each corner, met insertion, skew and the slew
+limit at every corner and mode:
+
+.. code-block:: text
+
+   PASS core_clk insertion 302.4 ps (at most 350) at SS func
+   PASS core_clk skew 36.1 ps (at most 80) at SS func
+   PASS clock slew 60.2 ps (at most 70) at SS func
+   PASS clock slew 46.8 ps (at most 70) at TT func
+   PASS clock slew 45.0 ps (at most 70) at FF func
+   PASS starting utilization 52.54% (52 +- 1)
+   PASS final utilization 56.09% read
+   PASS SLVT share 1.10% (at most 32%)
+   FIGURE idle_power_ratio_pct 7.77
+   PASS idle standard-cell power 7.77% of the workload's (at most 15%)
+   FIGURE rc_within_10pct_share 65.90
+   INFO 10551 nets longer than 20 um, 6953 within 10%, 0 without an estimate
+   FAIL 65.90% of nets within 10% (at least 90%)
+   INFO post-route estimate 28.56 ps, extracted 36.98 ps
+   PASS extracted worst setup slack within 8.42 ps of the estimate (at most 20)
+
+TT and FF give insertion 222.5 and 177.8 ps and skew 31.1 and 28.2 ps; the shift mode gives
+the same figures. The spares count in the final utilization and lower the SLVT share (release
+1.1: 2.13%).
+
+The hand-off views, written one corner a session, loaded at every corner and mode. In the
+functional mode they gave setup +36.8, +227.8 and +277.8 ps at SS, TT and FF, and hold +21.2,
++15.8 and +8.6 ps, all over the 5 ps margin. The worst hold at FF is now inside the block, on a
+scan-input path (``u_compiler.status_event_slot[2]`` into ``u_cancel_queue.lane_input[184]/SI``),
+and at TT on ``egress_ready``; release 1.2's views held +0.6 ps on ``ingress_data[189]``. Both bad
+cases of the hand-off check failed as they must (a net taken out of the SPEF, and a margin of
+1 ns), and so did the proof's bad case:
+
+.. code-block:: text
+
+   PASS hold 8.6 ps on the views at FF (at least 5)
+   PASS hand-off views at every corner and mode
+   FAIL hold 8.6 ps on the views at FF, under the 1000 ps margin      (bad case, as it must)
+   [event_cdc_settled] DONE (PASS, rc=0)
+   [event_cdc_settled] DONE (FAIL, rc=2)                               (formal-bad, as it must)
+
+``signoff run signoff/kse.toml --release`` on the same build, beside the own scripts of ``make
+signoff`` (18:31 to 19:23, 52 minutes), gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS kse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The gate enables were read on release-10's final layout with its sign-off parasitics (gates-10,
+``make report-gate-enables`` beside the watched mutant runs of ``make signoff``): worst setup
++82.7 ps at SS on ``u_ingress.u_l0_gate`` and worst hold +47.5 ps at FF on ``u_lookup.u_l4_gate``
+(release 1.1: +96.9 and +56.9 ps). The watched mutant runs of ``make signoff`` were still running
+when this record was written; the same 20 watched mutants had each failed their watched run on
+the release RTL earlier in the session (run r20-sim, ``mutants.rst``), and the first five did so
+again in release-10.
+
+CI (``.ci/run`` on a clean clone with an empty home) failed on commit 6dacadb in the floorplan
+check, which counted the 54 spare flops as scan flops off the chains (10 passed, 1 failed,
+1,408 s), and passed on commit 2bcbcf4, which counts them apart: 11 passed, 0 failed, in 1,431 s
+(23.9 minutes).
+
+``make signoff`` fails on the one miss, as in every release: ``FAIL own checks:
+check-rc-correlation`` (65.90% against 90%, pending).

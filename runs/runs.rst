@@ -342,6 +342,78 @@ give.
      - -
      - -
      - -
+   * - t20a
+     - release 2.0 flow, GDS, flow; rule spacing with the builder's own
+     - +29.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - -
+     - -
+   * - t20b
+     - as t20a, rule none but the builder's own
+     - +19.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - -
+     - -
+   * - t20c
+     - release 2.0 flow, GDS, flow; rule spacing
+     - +32.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - -
+     - -
+   * - t20d
+     - as t20c, no rule at all
+     - +20.8
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - -
+     - -
+   * - t20e
+     - as t20c with the scan inputs in the hold allowance, flow
+     - +28.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - -
+     - -
+   * - cells-2
+     - t20a's databases, approved-cell check with spares, PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - t20e-rec
+     - whole sign-off of t20e with the record, PASS
+     - +37.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 98,154
+     - 14,006
+   * - ci-11
+     - CI on clean clones of 6dacadb (FAIL, floorplan check) and 2bcbcf4 (PASS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires estimated by
 fan-out. Layout slacks are the flow's own until route-2; eco-1's are the sign-off's, extracted.
@@ -363,5 +435,8 @@ on release 1.1's build, and eco-so-1 (its layout checks) and eco-rec-1 (its whol
 wrote the ECO's record) signed it off (``eco.rst``), and release-9 is release 1.2 built and
 signed off from a clean checkout (``release.rst``). idle-power-1 (``idle_power.rst``) and handoff-1 (``handoff.rst``) read
 release-4's layout and views again. The RC fits and
-checks on the release-2 layout (rc-fit-1, rc-fit-2, rc-check-2) are in ``rc.rst``. The records
+checks on the release-2 layout (rc-fit-1, rc-fit-2, rc-check-2) are in ``rc.rst``. cells-1 to cells-5 are the approved-cell
+check on release-9's and t20a's databases (``approved_cells.rst``). t20a to t20e are the trial
+layouts of release 2.0, t20a to t20d the clock rule's pairs (``clock_slew.rst``) and t20e the
+flow that release-10 builds, whose whole sign-off (t20e-rec) wrote the record. The records
 are in this folder, one file for each run or group of runs.
