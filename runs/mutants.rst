@@ -279,3 +279,13 @@ Not run, and weaknesses
 * The proof covers the event crossing alone, from equal start states, with our own model of the
   clock gate cell. It says nothing of the other modules.
 * Only seeds 0 and 1 were drawn.
+
+Release 2.0's RTL (r20-sim)
+---------------------------
+
+After the verdict byte change went into the RTL (commit 2354124), ``make sim watch-mutants
+formal formal-bad`` ran on the new sources: the twelve bench runs passed in Verilator and in the
+simulator, each of the 20 watched mutants of ``tests/cases/watch_mutants.tsv`` failed its
+watched run as it must (19 in ``idle``, ``lane_need`` in ``sweep_races``), the proof of the event
+crossing passed and its bad case failed. The sign-off's own draw on the new RTL caught 28 of 30
+mutants and 17 of 20 in control logic (release-10), the same counts as release 1.1's.
