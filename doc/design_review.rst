@@ -435,7 +435,7 @@ from it.
      - hazard, medium
      - The allowance takes the ingress and event inputs only. The hand-off check judges the
        views' hold in the functional mode against 5 ps, with a bad case at 1 ns.
-     - Done: hand-off check and its bad case (release run)
+     - Done: hand-off check and its bad case; release-10's views hold +8.6 ps at FF
    * - R4
      - The plan said the spares cover a change of release 1.2's size within four groups. Four
        groups hold 12 OA22 and 8 AND4, and on t20a the 32nd nearest OA22 lies 54.8 um from the
@@ -488,5 +488,5 @@ from it.
      - note, low
      - The plan counts 23 cells a group. The SLVT and idle power figures are reported against
        both numbers.
-     - Release record
+     - release-10 (``runs/release.rst``)
 
