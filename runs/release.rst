@@ -847,15 +847,20 @@ signoff`` (18:31 to 19:23, 52 minutes), gave:
 The gate enables were read on release-10's final layout with its sign-off parasitics (gates-10,
 ``make report-gate-enables`` beside the watched mutant runs of ``make signoff``): worst setup
 +82.7 ps at SS on ``u_ingress.u_l0_gate`` and worst hold +47.5 ps at FF on ``u_lookup.u_l4_gate``
-(release 1.1: +96.9 and +56.9 ps). The watched mutant runs of ``make signoff`` were still running
-when this record was written; the same 20 watched mutants had each failed their watched run on
-the release RTL earlier in the session (run r20-sim, ``mutants.rst``), and the first five did so
-again in release-10.
+(release 1.1: +96.9 and +56.9 ps); ``make signoff``'s own step then read the same figures. All
+20 watched mutants failed their watched run as they must in release-10, as in r20-sim
+(``mutants.rst``).
 
 CI (``.ci/run`` on a clean clone with an empty home) failed on commit 6dacadb in the floorplan
 check, which counted the 54 spare flops as scan flops off the chains (10 passed, 1 failed,
 1,408 s), and passed on commit 2bcbcf4, which counts them apart: 11 passed, 0 failed, in 1,431 s
 (23.9 minutes).
 
-``make signoff`` fails on the one miss, as in every release: ``FAIL own checks:
-check-rc-correlation`` (65.90% against 90%, pending).
+``make signoff`` took 211 minutes (17:00 to 20:31) and ended on the one miss, as in every
+release; every other step passed:
+
+.. code-block:: text
+
+   FAIL own checks: check-rc-correlation      (65.90% against 90%, pending)
+   step failed: own-checks
+   make: *** [Makefile:54: signoff] Error 1
