@@ -117,9 +117,10 @@ set_max_delay 969.7 -ignore_clock_latency -from [get_cells u_event_cdc.read_in_r
 # Read-side reset flag, hold left to the synchronizer
 set_false_path -hold -from [get_cells u_event_cdc.read_in_reset*] -to [get_cells u_event_cdc.u_read_reset_sync.first_stage*]
 
-# An entry is written an os_clk cycle before the write pointer moves and is read only after the
-# pointer has passed two core_clk flops, so the same bound on its paths into the core domain
-# leaves it settled before it is read.
+# An entry and the write pointer change on the same os_clk edge. The entry is read only after
+# the pointer has passed the two core_clk synchronizer flops, and the register that takes it
+# captures a core_clk period after that, so the same bound on its paths into the core domain
+# leaves it settled before it is captured.
 set_max_delay 969.7 -ignore_clock_latency -from [get_cells u_event_cdc.g_entry*word*] -to [get_clocks core_clk]
 # Entries, stable while they are read
 set_false_path -hold -from [get_cells u_event_cdc.g_entry*word*] -to [get_clocks core_clk]

@@ -154,6 +154,8 @@ module kse_cancel_queue
   end
 
   // SWEEP_DONE goes last, so it can never pass a CANCEL that was queued before its context ended.
+  // Nothing is sent in a protocol reset cycle, because the output register drops the word there
+  // while a pending STATUS, which os_rst_n alone keeps, would count as taken.
   always_comb begin
     source = SEND_SWEEP_DONE;
     if (status_pending) begin
@@ -163,7 +165,7 @@ module kse_cancel_queue
     end else if (lane_count != '0) begin
       source = SEND_LANE;
     end
-    send = credits != '0 && (source != SEND_SWEEP_DONE || done_ready != '0);
+    send = !protocol_reset && credits != '0 && (source != SEND_SWEEP_DONE || done_ready != '0);
   end
 
   assign lane_read = send && source == SEND_LANE;

@@ -17,12 +17,13 @@ module kse_event_cdc (
   output logic        restart_busy
 );
 
-  // Either reset reaches both sides, and each side stays flushed until the far side's reset flag
-  // has been seen through its synchronizer. The read side leaves one cycle after it sees the flag
-  // rise, when the write pointer it samples is already zero. The write side leaves only after the
-  // read side's flag has fallen, so event_ready stays low while the read side is in reset. Each
-  // reset must therefore keep its side's flag high for two cycles of the far clock, and last
-  // until the far side has entered its reset.
+  // Either reset reaches both sides. The write side leaves its flush only after the read side's
+  // flag has fallen, so event_ready stays low while the read side is in reset. The read side
+  // leaves once protocol_reset has fallen and its seen flags are set. They are cleared in the
+  // cycle it leaves and set again from the write side's flag, which is still high then, so from
+  // the second reset on the read side leaves as soon as protocol_reset falls. Only the minimum
+  // reset length then keeps it from sampling a write pointer from before the write side's flush.
+  // Each reset must keep its side's flag high for two cycles of the far clock.
 
   // WRITE SIDE
   logic        read_in_reset;

@@ -62,7 +62,8 @@ module kse_ingress
 
   // L0 DATA
   // The data register is gated from the port handshake itself, because no
-  // earlier enable exists. The gate sits at the leaf next to the register.
+  // earlier enable exists. The gate stands at the clock root with the other
+  // large groups, and its enable arrives in time for it there.
   logic l0_clock;
 
   kse_clock_gate u_l0_gate (

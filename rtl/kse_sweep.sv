@@ -44,6 +44,8 @@ module kse_sweep
   // The window is checked in the first cycle, the new marks are counted in the second and the
   // start commits in the third if the due store can hold every due CANCEL. Orders that retire
   // before the commit enter the shadow unmarked, ahead of the context's first lane read.
+  // The compiler keeps its registers over os_rst_n alone, so no start commits in a protocol
+  // reset cycle, in which the contexts would not load it.
   typedef enum logic [1:0] {
     IDLE,
     COUNT,
@@ -76,7 +78,7 @@ module kse_sweep
   assign covered_now = start_covered > {4'd0, window_pops} ? start_covered - {4'd0, window_pops} : 6'd0;
   assign due_total = {2'd0, due_count} + {1'b0, due_reserved} + {2'd0, new_mark_count};
   assign commit_pending = start_state == COUNT && request_same;
-  assign commit = start_state == COMMIT && request_same && due_total <= 8'(DUE_STORE_ENTRIES);
+  assign commit = !protocol_reset && start_state == COMMIT && request_same && due_total <= 8'(DUE_STORE_ENTRIES);
   assign commit_slot = start_scope.slot;
   assign sweep_request_ready = commit;
 
@@ -154,7 +156,7 @@ module kse_sweep
 
   // LANE ROOM
   // The room flag is registered, so it leaves space for the reads in flight now, the reads
-  // that may issue in the next two cycles and the matches leaving the match stage.
+  // that may issue in the next two cycles and the CANCELs leaving the match stage.
   logic       lane_room;
   logic [3:0] lane_need_any;
   logic [3:0] candidates;
@@ -166,7 +168,7 @@ module kse_sweep
     end
     candidates = '0;
     for (int b = 0; b < 4; b++) begin
-      candidates = candidates + {3'd0, lane_in_flight[b]} + {3'd0, lane_entry_valid[b]};
+      candidates = candidates + {3'd0, lane_in_flight[b]} + {3'd0, lane_cancel[b]};
     end
   end
 
