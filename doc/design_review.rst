@@ -37,7 +37,8 @@ with 5% OCV on the unshared clock paths), and found every estimate within them.
        reads in flight were known, so those reads could overrun the queue.
      - high
      - Due CANCELs leave one for each REST, from a due store whose room is reserved at the
-       start (see S1). A lane reads only when the queue has room for every read in flight.
+       start (see S1). A lane reads only when the queue has room for every read in flight
+       that can still produce a CANCEL.
      - test=window_races, test=credits
    * - R3
      - Two overlapping cancel-alls sweep together and one row holds four orders in both
@@ -100,8 +101,9 @@ with 5% OCV on the unshared clock paths), and found every estimate within them.
        never take their synchronous reset. The first order after idle meets a gated
        ingress register and is lost.
      - medium
-     - The synchronized reset forces every enable register to 1. The ingress register has
-       a leaf gate enabled by ``ingress_valid``. The minimum reset length counts both.
+     - The synchronized reset forces every enable register to 1, and the minimum reset
+       length counts it. The ingress register's gate stands at the root, enabled by
+       ``ingress_valid`` and ``ingress_ready``.
      - four-state reset simulation, test=idle, test=core_reset
    * - R11
      - The latency count left out the table's own input register, six stages claimed and
@@ -148,8 +150,8 @@ with 5% OCV on the unshared clock paths), and found every estimate within them.
        order rate.
      - medium
      - Valid and cancel-sent bits in flops, so only REST writes a bank. A lane denied in one
-       cycle reads in the next. The order-state block rotates the bank of consecutive
-       RESTs.
+       cycle reads in the next. The order-state block rotates consecutive RESTs through
+       all four banks.
      - test=event_banks, test=workload
    * - S6
      - Three INSTALLs in a row close the ingress for about 125 cycles. Latency was counted

@@ -185,7 +185,8 @@ cycles of a clock by the edge that ends them, so "a message accepted in cycle n"
 transferred at the edge that ends cycle n.
 
 * The sender holds valid high and the data unchanged from the first cycle in which it
-  raises valid until the transfer. Only a reset of the sender may withdraw it.
+  raises valid until the transfer. Only a reset of the sender may withdraw it. The
+  order-state block may withdraw a presented word at either reset.
 * Ready may rise or fall whether or not valid is high. ``ingress_ready`` and
   ``event_ready`` come straight from registers and never depend on the valid input in
   the same cycle.
@@ -200,7 +201,8 @@ transferred at the edge that ends cycle n.
   waits at L0 for a compile register;
 * no window credit is left (32 credits, taken by every accepted NEW order);
 * the egress queue (8 messages, the egress register included) has no room for every
-  message already in flight and one more.
+  message in flight and one more. A NEW or OTHER message is in flight from its acceptance
+  to the cycle after its transfer.
 
 The ready register cannot see the message that will come, so each case closes the
 ingress to every kind of message. For the same reason ``ingress_ready`` stays high while
@@ -211,7 +213,7 @@ window budget (see Throughput and latency).
 
 ``event_ready`` is low only during and after a reset (see Resets) or when the 8-word event
 FIFO is full. The FIFO never fills while the order-state block keeps the bank rule of
-Integration rules.
+Integration rules and its window budget.
 
 Credits on the cancel port
 --------------------------
@@ -494,7 +496,7 @@ which the block applies in the order 0, 1, 2.
        block pops the window head and writes its key into the shadow at ``index``.
    * - DONE
      - The oldest accepted order that has had no REST or DONE left without resting. The
-       block pops the window head.
+       block pops the window head. Index is ignored.
    * - GONE
      - The resting order at ``index`` has left the book. The block clears the shadow entry.
        ``check`` is not compared.
@@ -507,6 +509,10 @@ reason 3 (one event for all errors of a cycle):
   still applied.
 * GONE of an index that holds no resting order. Nothing changes.
 * REST into an index that holds a resting order. The new order replaces the old one.
+
+The first two are found at the window and the last two at the shadow. Each place raises its
+own event, the shadow's two cycles after the window's for records applied in one cycle, so
+one word can raise two.
 
 Cancel words
 ============
@@ -661,9 +667,10 @@ they are. The pending word is sent once the cancel receiver has reissued credits
 A STATUS event is a refused INSTALL (reason 1), a refused RELEASE (reason 2), the protocol
 errors of one cycle (reason 3) or a CONFIG with status_report (reason 4). The block holds
 one pending STATUS word. An event while one is pending sets ``status_lost`` and is not
-queued, although it still sets its own sticky bit. When a protocol error meets a STATUS
-event of an ingress message (reason 1, 2 or 4) in one cycle with none pending, the ingress
-message's event is queued and the protocol error sets ``status_lost``.
+queued, although it still sets its own sticky bit. A STATUS event in the cycle in which
+the pending word is sent is queued. When a protocol error meets a STATUS event of an
+ingress message (reason 1, 2 or 4) in one cycle with none pending, the ingress message's
+event is queued and the protocol error sets ``status_lost``.
 
 Each slot is free, block-new or cancel-all.
 
@@ -715,7 +722,8 @@ messages on the ingress.
 #. The order-state block reports exactly one REST or DONE for every NEW order that leaves
    the egress with reject 0, in egress order. The window is a FIFO retired at its head,
    and a check that fails sets ``protocol_error``.
-#. The order-state block ignores a CANCEL whose handle is no longer live.
+#. The order-state block ignores a CANCEL unless the order resting at its index is live
+   and carries its handle.
 #. The block holds no message once the ingress has accepted it, with one exception: an
    INSTALL beyond the INSTALL burst limit waits at L0 until a compile register frees.
    Every other stall is decided before acceptance through ``ingress_ready``, and the
@@ -757,21 +765,25 @@ The host keeps this limit:
 * in every cycle, the INSTALLs accepted in the last 128 cycles, plus the older cancel-all
   INSTALLs whose SWEEP_DONE has not yet been sent, number at most 8.
 
-This allows eight INSTALLs back to back every 128 cycles. Within the limit,
-``ingress_ready`` never falls for want of a compile register, because a register frees
-in the cycle of its last row write. An INSTALL beyond the limit is accepted and waits at
-L0 until a register frees. ``ingress_ready`` is low from the next cycle until then, so
-the messages behind it wait at the port. Nothing is lost and the order of messages is
-kept, but the latency of the INSTALL and of the messages behind it exceeds 8.
+This allows eight INSTALLs back to back every 128 cycles. A refused INSTALL counts only
+for its 128 cycles. Within the limit, ``ingress_ready`` never falls for want of a compile
+register, because a register frees in the cycle of its last row write. An INSTALL beyond
+the limit is accepted and waits at L0 until a register frees. ``ingress_ready`` is low
+from the next cycle until then, and one cycle longer when a RELEASE or a sweep start frees
+the register, so the messages behind it wait at the port. An INSTALL beyond the limit
+that is accepted in the cycle after a RELEASE that frees a register therefore still closes
+the ingress for one cycle. Nothing is lost and the order of messages is kept, but the
+latency of the INSTALL and of the messages behind it exceeds 8.
 
 Window budget
 -------------
 
 The window holds 32 orders that have been accepted but whose REST or DONE has not yet
 been applied. A NEW order takes a window credit when it is accepted. A rejected order
-returns it when it reaches the egress register, and an order with reject 0 returns it
-when its REST or DONE pops the window. At one order a cycle, the credit of order k must be
-back in time for order k + 32, which is accepted 32 cycles after it.
+returns it when it enters the egress queue at L5, whether or not messages wait ahead of
+it, and an order with reject 0 returns it when its REST or DONE pops the window. At one
+order a cycle, the credit of order k must be back in time for order k + 32, which is
+accepted 32 cycles after it.
 
 .. list-table::
    :header-rows: 1
@@ -806,8 +818,10 @@ Sweep bound
 
 A sweep context starts when a context is free, the cancel-all's INSTALL has reached the
 egress register stage, and the due store has room for the window entries that the start
-marks (*Orpiment-KSE plan*, section Window, shadow and sweep). When a context is free and the due store
-has room, the start comes at most 8 cycles after the INSTALL is accepted.
+marks (*Orpiment-KSE plan*, section Window, shadow and sweep). When a context is free and
+the due store has room, the start comes at most 8 cycles after the INSTALL is accepted,
+plus 3 cycles for each older cancel-all that had not started by then. A cancel-all that
+waited for a context starts at most 8 cycles after the SWEEP_DONE that frees one.
 
 The four shadow banks are read in parallel by four lanes, one row of each a cycle, and a
 walk reads the 256 rows of every bank once. An event write to a bank takes that bank's
@@ -936,12 +950,14 @@ entry, window entry or queue entry, or states that the order is free.
    * - Due store
      - Marks at a start against the 32 entries
      - A start marks entries only if marked window entries, due-store entries and new
-       marks number at most 32. Otherwise the start waits and the cancel-all keeps its
-       compile register. The due store is never full when a marked entry rests.
+       marks (matching entries not yet marked) number at most 32. Otherwise the start
+       waits and the cancel-all keeps its compile register. The due store is never full
+       when a marked entry rests.
    * - Lane queue
      - Lane read against queue room
-     - A lane reads only when the 16-entry queue has room for every read in flight. Event
-       processing never waits for the queue or for credits.
+     - A lane reads only when the 16-entry queue has room for every read in flight that
+       can still produce a CANCEL. Event processing never waits for the queue or for
+       credits.
    * - Cancel port
      - Several words ready in one cycle
      - Sent in the priority of Cancel words.
@@ -964,7 +980,8 @@ entry, window entry or queue entry, or states that the order is free.
    * - Egress queue
      - ``egress_ready`` low while messages are in flight
      - The pipeline does not stall. Messages enter the queue, and ``ingress_ready`` falls
-       early enough that it never overflows.
+       early enough that it never overflows. The queue sends one message in each cycle in
+       which ``egress_ready`` is high while it holds one.
 
 Resets
 ======
@@ -1020,9 +1037,9 @@ After ``os_rst_n`` alone:
   INSTALL may have been dropped from the pipeline before it reached the egress register
   stage;
 * its slot stays a cancel-all, and rejects orders in its scope, until that SWEEP_DONE;
-* an INSTALL, RELEASE or CONFIG accepted before the reset pin fell has taken effect,
-  although a STATUS word it queued may be lost. One accepted after the pin fell, before
-  ``ingress_ready`` dropped, may or may not have taken effect.
+* an INSTALL, RELEASE or CONFIG accepted before the reset pin fell has taken effect. One
+  accepted after the pin fell, before ``ingress_ready`` dropped, may or may not have taken
+  effect.
 
 Ports during and after a reset
 ------------------------------
@@ -1054,6 +1071,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - Low from the fifth ``os_clk`` edge after the fall.
      - Low in at least the first 2 ``os_clk`` cycles, high within 10.
 
+A port can still complete a transfer at the edge that a row names. A message or event word
+that the block accepts at that edge is flushed.
+
 The first access after a reset therefore sees this. A message presented in the first
 cycle waits with ``ingress_valid`` high and is accepted when ``ingress_ready`` rises. It is
 judged against no slot after ``core_rst_n``, and against the surviving slots after
@@ -1081,9 +1101,11 @@ after the pin rises. The reset must last long enough for these:
      - 3.88 ns
    * - Every ``os_clk`` flop sees a reset edge (5 - 2 os periods)
      - 3.84 ns
-   * - The event FIFO write side is cleared before the read side leaves reset
-       (6.40 ns - 1.94 ns)
-     - 4.46 ns
+   * - The event FIFO read side sees the write side's cleared pointer before it leaves
+       reset, because after the first reset its handshake does not hold it (6.40 ns to the
+       fifth ``os_clk`` edge, 969.7 ps on the pointer's path and two core periods through
+       its synchronizer, 9.31 ns in all, less 1.94 ns)
+     - 7.37 ns
    * - The read side is cleared before the write side leaves reset (5.82 ns - 2.56 ns)
      - 3.26 ns
    * - The write side sees the core side's restart flag fall before it leaves reset, so
@@ -1124,10 +1146,10 @@ Order-state block
 * Transfer the event word that carries an order's REST or DONE within 12 ``os_clk`` cycles
   of the order's egress transfer.
 * Report GONE once for each resting order that leaves, and reuse a shadow index only after
-  its GONE.
-* Allocate shadow indexes so that consecutive RESTs fall in different banks, for example
-  by rotating index[1:0]. The rate of one order a cycle holds only then.
-* Ignore a CANCEL whose handle is not live.
+  its GONE. Rest no order at an index whose previous order carried the same handle.
+* Rotate index[1:0] through all four banks over consecutive RESTs (0, 1, 2, 3, 0, ...). The
+  rate of one order a cycle holds only then.
+* Ignore a CANCEL unless the order resting at its index is live and carries its handle.
 * Restart the book after either reset, treating every order accepted before it as gone,
   and send no event for those orders.
 

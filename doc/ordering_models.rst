@@ -133,8 +133,9 @@ Writing the models forced these rules, which the specification states:
 4. The lane judge reads the valid and cancel-sent flops, not a copy taken at issue. A REST write to a
    row drops the judgement of any read of that row still in flight. Without this the judge combines
    the old order's key with the new entry's flops (case P2).
-5. A lane issues a read only when the lane queue has room for it and for every read already in flight,
-   counted over all lanes in the same cycle.
+5. A lane issues a read only when the lane queue has room for it and for every read already in flight
+   that can still produce a CANCEL, counted over all lanes in the same cycle. The model counts every
+   read in flight, which is the stricter form.
 6. The cancel port sends STATUS, then due CANCELs, then lane CANCELs, then SWEEP_DONE. A context
    presents SWEEP_DONE once its walk has ended, the window head has passed its recorded tail, no lane
    read is in flight, and the due store and lane queue are empty.

@@ -276,8 +276,9 @@ Window, shadow and sweep
 Window
 ------
 
-An accepted NEW order takes a window credit at the ingress. When it enters L5 with
-reject 0 its key is pushed into the window, and a rejected order returns its credit there.
+An accepted NEW order takes a window credit at the ingress. When it enters the egress
+queue at L5 with reject 0 its key is pushed into the window, and a rejected order returns
+its credit at that edge, whether or not messages wait ahead of it in the queue.
 A REST writes the window head's key into the shadow at the record's index and pops it in
 the same cycle, and a DONE pops it. Each pop returns a credit through ``window_pops``.
 
@@ -306,8 +307,14 @@ reserved for its lane).
 
 Each bank gives a write priority over its lane's read, except that a lane denied in the
 previous cycle takes the bank. A lane therefore reads at least every other cycle. When the
-order-state block rotates index[1:0] over consecutive RESTs, no REST ever meets a reserved
-bank or a second REST, so every event word is applied in one cycle.
+order-state block rotates index[1:0] through all four banks over consecutive RESTs, no word
+puts two RESTs into one bank, and outside a sweep every word is applied in one cycle.
+
+During a sweep a REST written to bank b denies lane b, which then reserves the bank for the
+next cycle. A word of three RESTs applied in the cycle after another such word always meets
+two reserved banks, so it takes two cycles. The 8-word event FIFO absorbs this within the
+window budget, because RESTs come at most one a core cycle and the order-state block can
+hold back only those of the last 12 ``os_clk`` cycles, about 16, or six words.
 
 Sweep
 -----
@@ -317,7 +324,10 @@ read after the start, and its walk ends when every lane has read its 256 rows fr
 Every active context judges each entry that a lane reads. The lane ORs the matches and
 queues one CANCEL with the lowest matching slot, so one read gives at most one CANCEL for
 each lane, and the number of CANCELs does not depend on ``SWEEP_CONTEXTS``. A lane reads
-only when the 16-entry lane queue has room for every read in flight.
+only when the 16-entry lane queue has room for every read in flight that can still produce
+a CANCEL. The room flag is registered, so it keeps one place for each lane and each of the
+two cycles that it looks ahead, and then counts a read at R1 only when its entry is valid
+and not cancel-sent, and at R2 only when some context matches it.
 
 A context records the window tail at its start. It ends when its walk has ended, the
 window head has passed that tail, and the due store and lane queue have sent every entry
@@ -504,7 +514,7 @@ group as a leaf gate, and its clock comes late enough for an enable from deeper 
      - root
    * - ingress ``u_l0_gate``
      - L0 register
-     - (``ingress_valid`` and ``ingress_ready``) or ``protocol_reset``
+     - ``ingress_valid`` and ``ingress_ready``
      - 256
      - root
    * - event crossing ``u_input_gate``
