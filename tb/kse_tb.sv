@@ -33,6 +33,8 @@ module kse_tb;
   localparam int BANKS_PAIRS = 2;
   localparam int BANKS_RANDOM = 3;
 
+  localparam int SWEEP_CONTEXTS = 2;  // the top's default, which the bench instantiates
+
   // CLOCKS AND PORTS
   real core_period = 0.969697;
   real os_period = 1.28;
@@ -183,6 +185,7 @@ module kse_tb;
   longint last_word_edge = -1;
   int trickle_period = 25;
   longint last_credit_edge = 0;
+  longint credit_edge = -1;  // one credit in this cycle, whether or not a reset has begun
   int cancel_words = 0;
   bit [63:0] cancel_log[$];
   bit quiet_run = 0;
@@ -809,6 +812,15 @@ module kse_tb;
       cancel_credit = 1;
       return;
     end
+    // A receiver that has not yet seen os_rst_n fall still gives the credit that it planned.
+    if (edge_count + 1 == credit_edge) begin
+      cancel_credit = 1;
+      if (credits_live) begin
+        credits_outstanding++;
+        credits_granted++;
+      end
+      return;
+    end
     if (credits_live && credits_outstanding == 0)
       zero_credit_cycles++;
     if (credits_live && overgrant && credits_to_grant > 0) begin
@@ -1202,6 +1214,26 @@ module kse_tb;
       $display("SWEEP %s slot %0d took %0d cycles, bound %0d", what, action.slot, action.end_cycle - action.accept_cycle, allowed);
   endfunction
 
+  // After os_rst_n alone a cancel-all starts or walks again at once, so its bound counts from the reset's end:
+  // the block is up within 8 cycles, the start comes within 8 more, and the cycles before the receiver's first
+  // credit are cycles without a credit.
+  int words_at_release = 0;
+  int zero_at_release = 0;
+
+  function automatic void check_restart_bound(Action action, string what);
+    longint allowed;
+    if (action == null || !action.ended)
+      return;
+    allowed = READY_RISE_CYCLES + SWEEP_START_CYCLES + SWEEP_QUIET_CYCLES + CREDIT_START_CYCLES
+              + (cancel_words - words_at_release - 1) + (zero_credit_cycles - zero_at_release);
+    if (action.end_cycle - release_edge > allowed)
+      fail($sformatf("%s: SWEEP_DONE of slot %0d came %0d cycles after the reset's end, the bound is %0d", what,
+                     action.slot, action.end_cycle - release_edge, allowed));
+    else
+      $display("SWEEP %s slot %0d took %0d cycles after the reset's end, bound %0d", what, action.slot,
+               action.end_cycle - release_edge, allowed);
+  endfunction
+
   // RUN: WORKLOAD
   // The stream counts edges from the first edge at which its first NEW order is presented up to the edge that
   // accepts its last. The verdict latency counts edges from the first edge at which a message is presented with
@@ -1381,6 +1413,19 @@ module kse_tb;
     config_blocked = 0;
   endtask
 
+  // os_rst_n alone falls between the given edge and the next, with nothing held back for it.
+  task automatic os_reset_after(longint last_edge);
+    if (edge_count > last_edge)
+      fail($sformatf("bench: os_rst_n was due to fall after edge %0d, edge %0d has passed", last_edge, edge_count));
+    while (edge_count < last_edge)
+      @(core_tick);
+    #(0.001 + 0.001 * rng.below(400));
+    pulse_resets(0, 1);
+    words_at_release = cancel_words;
+    zero_at_release = zero_credit_cycles;
+    wait_block_up();
+  endtask
+
   task automatic wait_sweeps_over(int limit = 3000);
     longint deadline = edge_count + limit;
     while (model.sweeping.size() > 0 && edge_count < deadline)
@@ -1398,7 +1443,7 @@ module kse_tb;
     Message placed[$];
     Message report;
     Message probe;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 40000;
     start_block();
     set_random_traffic(4, 3, 2, 6);
     gone_percent = 8;
@@ -1472,6 +1517,146 @@ module kse_tb;
       cycles(100 + rng.below(200));
       reset_in_transfer(0, 1, offset, 0.0);
       cycles(40);
+    end
+
+    // S2 OS RESET IN EACH CYCLE AFTER A CANCEL-ALL INSTALL
+    // With a context free and the due store empty the start commits a few cycles after the INSTALL,
+    // and a reset that begins in that cycle must not lose it.
+    traffic_on = 0;
+    credit_mode = CREDIT_FULL;
+    wait_book_settled();
+    wait_sweeps_over();
+    for (int s = random_slot_base; s < 64; s++)
+      if (model.slot_action[s] != null)
+        send(release_message(s));
+    wait_ingress_empty();
+    for (int offset = 0; offset < 20; offset++) begin
+      Action sweep;
+      Action blocker_after;
+      Message order;
+      install(20, CANCEL_ALL, scope_of(7, -1), sweep);
+      if (sweep == null) begin
+        fail("bench: the cancel-all INSTALL into slot 20 did not take its slot");
+        break;
+      end
+      os_reset_after(sweep.accept_cycle + offset);
+      wait_sweep_done(sweep, 1000);
+      if (!sweep.ended) begin
+        fail($sformatf("os_rst_n falling %0d cycles after the INSTALL of slot 20 left the cancel-all without a SWEEP_DONE",
+                       offset));
+        break;
+      end
+      check_restart_bound(sweep, $sformatf("os reset %0d cycles after the INSTALL", offset));
+
+      // the slot takes an INSTALL again
+      cycles(4);
+      install(20, BLOCK_NEW, scope_of(7, 1), blocker_after);
+      order = order_message(key_of(7, 1, 2, 0));
+      send(order);
+      wait_answered(order, 200);
+      if (order.verdict != {2'b11, 6'd20})
+        fail($sformatf("slot 20 did not take a block-new after its SWEEP_DONE: verdict %h", order.verdict));
+      send(release_message(20));
+      wait_ingress_empty();
+    end
+
+    // S2 OS RESET AS A FREED CONTEXT IS TAKEN
+    // Every context has ended and waits for a credit, and one more cancel-all waits for a context. One
+    // credit frees a context, which the waiting cancel-all takes about when the reset arrives.
+    for (int offset = 0; offset < 6; offset++) begin
+      Action ended_sweeps[SWEEP_CONTEXTS];
+      Action waiting;
+      longint given;
+      credit_mode = CREDIT_NONE;
+      reset_block(0, 1);
+      for (int c = 0; c < SWEEP_CONTEXTS; c++)
+        install(21 + c, CANCEL_ALL, scope_of(100 + c, 200), ended_sweeps[c]);
+      install(21 + SWEEP_CONTEXTS, CANCEL_ALL, scope_of(100, 201), waiting);
+      cycles(SWEEP_START_CYCLES + SWEEP_QUIET_CYCLES + 40);
+      credit_mode = CREDIT_COUNTED;
+      credits_to_grant = 1;
+      cycles(1);
+      given = last_credit_edge + 1;
+      os_reset_after(given + offset - 1);
+      credit_mode = CREDIT_FULL;
+      for (int c = 0; c < SWEEP_CONTEXTS; c++)
+        wait_sweep_done(ended_sweeps[c], 1000);
+      wait_sweep_done(waiting, 1000);
+      if (waiting == null || !waiting.ended) begin
+        fail($sformatf("os_rst_n falling after edge %0d, with the credit that freed a context in cycle %0d, left the waiting cancel-all in slot %0d without a SWEEP_DONE",
+                       given + offset - 1, given, 21 + SWEEP_CONTEXTS));
+        break;
+      end
+    end
+
+    // S1 S2 OS RESET AS DUE CANCELS MAKE ROOM FOR A START
+    // 24 due CANCELs wait for credits, and a cancel-all with 20 orders of its own in the window waits
+    // for due-store room. Credits return, and the start can commit as the reset arrives.
+    rest_percent = 100;
+    for (int offset = 0; offset < 8; offset++) begin
+      Message held[$];
+      Message own[$];
+      Action holder;
+      Action waiting;
+      longint given;
+      credit_mode = CREDIT_NONE;
+      reset_block(0, 1);
+      answers_paused = 1;
+      place_orders(key_of(10, 1, 1, 0), 24, held);
+      cycles(40);
+      install(25, CANCEL_ALL, scope_of(10, -1), holder);
+      cycles(10);
+      answers_paused = 0;
+      cycles(60);
+      answers_paused = 1;
+      place_orders(key_of(11, 1, 1, 1), 20, own);
+      cycles(40);
+      install(26, CANCEL_ALL, scope_of(11, -1), waiting);
+      cycles(40);
+      credit_mode = CREDIT_FULL;
+      cycles(1);
+      given = last_credit_edge + 1;
+      os_reset_after(given + 9 + offset);
+      answers_paused = 0;
+      wait_sweep_done(holder, 1000);
+      wait_sweep_done(waiting, 1000);
+      if (waiting == null || !waiting.ended) begin
+        fail($sformatf("os_rst_n falling after edge %0d, with credits back from cycle %0d, left the cancel-all in slot 26, which waited for due-store room, without a SWEEP_DONE",
+                       given + 9 + offset, given));
+        break;
+      end
+    end
+    rest_percent = 60;
+
+    // S2 S3 STATUS WORD PENDING OVER AN OS RESET
+    // One credit comes around the fall, so that in one offset the word would leave in the first cycle
+    // of the reset. The word is kept and must leave exactly once, before the reset or after it.
+    for (int offset = 0; offset < 8; offset++) begin
+      Message report;
+      longint given;
+      int words_before;
+      int reports = 0;
+      credit_mode = CREDIT_NONE;
+      reset_block(0, 1);
+      model.status_exact = 1;
+      report = config_message(1, 1);
+      send(report);
+      wait_accepted(report);
+      cycles(20);
+      words_before = cancel_log.size();
+      given = edge_count + 8;
+      credit_edge = given;
+      os_reset_after(given + offset - 5);
+      credit_edge = -1;
+      credit_mode = CREDIT_FULL;
+      cycles(40);
+      model.status_exact = 0;
+      for (int i = words_before; i < cancel_log.size(); i++)
+        if (cancel_log[i][63:62] == WORD_STATUS)
+          reports++;
+      if (reports != 1)
+        fail($sformatf("a STATUS word pending over os_rst_n falling after edge %0d, with one credit in cycle %0d, was sent %0d times",
+                       given + offset - 5, given, reports));
     end
     drain();
   endtask
@@ -2713,7 +2898,7 @@ module kse_tb;
     Message placed[$];
     Action sweep;
     int policies[3] = '{BANKS_ONE, BANKS_PAIRS, BANKS_ONE};
-    watchdog_cycles = 12000;
+    watchdog_cycles = 20000;
     start_block();
     rest_percent = 100;
     protected_firm = 20;
@@ -2761,6 +2946,37 @@ module kse_tb;
     install_timed(12, scope_of(20, -1), sweep);
     wait_sweep_done(sweep, 1000);
     check_sweep_bound(sweep, SWEEP_QUIET_CYCLES, "no REST");
+    wait_book_settled();
+
+    // R2 R6 DENSE SHADOW
+    // 1,020 orders rest on rotating banks, so nearly every lane read finds a valid entry, and one in 64,
+    // then one in 16, is in scope. The order-state block holds back the GONEs of the cancelled orders,
+    // so no event arrives during the walk and each CANCEL may add only its own cycle to the bound.
+    book_target = 0;
+    protected_firm = -1;
+    for (int round = 0; round < 2; round++) begin
+      int spacing = round == 0 ? 64 : 16;
+      Message covered[$];
+      Message others[$];
+      book_clear();
+      wait_book_settled();
+      for (int i = 0; i < 1020; i++)
+        if (i % spacing == 0)
+          place_orders(key_of(30 + round, i % 8, i % 16, i % 2), 1, covered);
+        else
+          place_orders(key_of(32, i % 8, i % 16, i % 2), 1, others);
+      wait_book_settled();
+      hold_cancelled = 1;
+      install_timed(14 + round, scope_of(30 + round, -1), sweep);
+      wait_sweep_done(sweep, 1000);
+      check_sweep_bound(sweep, SWEEP_QUIET_CYCLES, $sformatf("dense shadow, %0d in scope", covered.size()));
+      foreach (covered[i])
+        if (covered[i].cancels != 1)
+          fail($sformatf("dense shadow: order %h at index %0d got %0d CANCELs", covered[i].handle, covered[i].index,
+                         covered[i].cancels));
+      release_held();
+      wait_book_settled();
+    end
     drain();
   endtask
 
