@@ -127,8 +127,9 @@ with 5% OCV on the unshared clock paths), and found every estimate within them.
      - Either reset restarts the protocol state of both domains and drops messages not yet
        transferred on the egress, which the session layer treats as lost. After
        ``os_rst_n`` alone each context restarts its walk and ends with SWEEP_DONE, and a
-       waiting cancel-all may start at once.
-     - test=os_reset, test=both_resets
+       waiting cancel-all may start at once. No start commits, and no word leaves the cancel
+       port, in a protocol reset cycle, so the compiler and the contexts agree on every start.
+     - test=os_reset (a reset in each cycle after a cancel-all INSTALL), test=both_resets
    * - S3
      - A refused INSTALL or RELEASE, or a protocol error, only sets a sticky bit that the
        host cannot read.

@@ -131,6 +131,37 @@ Release 2.0 is a new layout, built from the RTL to GDS again (release-10). For t
   power 67.3 mW (``power_mw``, estimate).
 * The figures of the sections below are release-8's unless they name release-10.
 
+Release 2.1
+===========
+
+Release 2.1 mends two defects of the sweep logic in the RTL and is a new layout from the RTL
+again (release-11). For the chip:
+
+* After ``os_rst_n`` alone every cancel-all ends with its SWEEP_DONE, also when the reset
+  falls in the cycle in which its sweep would start, and a STATUS word that waits for a credit
+  is kept over it, as *Orpiment-KSE interface*, section Resets, states. Release 2.0 could
+  leave a slot a cancel-all until ``core_rst_n`` and lose that STATUS word.
+* A cancel-all meets the sweep bound in a full shadow. Release 2.0's lanes stopped for each
+  CANCEL, so a sweep with 16 CANCELs among 1,020 resting orders ended 13 cycles past the
+  bound.
+* The order-state block's rules are stated more exactly (*Orpiment-KSE interface*, section
+  Integration rules): it ignores a CANCEL unless the order resting at its index is live and
+  carries its handle, rests no order at an index whose previous order carried the same handle,
+  and rotates index[1:0] through all four banks over consecutive RESTs. The minimum reset
+  length stays 10.24 ns.
+* The ports, their clocks and budgets, the outline, the pin scripts and the spare groups are
+  those of release 2.0. The sign-off's setup slack at SS is +35.9 ps (release 2.0: +37.0 ps) on
+  the same path family, hold at FF +8.9 ps (``hold_slack_ns``), and the workload power
+  67.6 mW (``power_mw``, estimate).
+* On release-11's hand-off views the worst hold in the functional mode is +6.7 ps at FF, on the
+  ``egress_ready`` input with its ideal edge (+12.4 ps at TT, +19.4 ps at SS). The flow's
+  second hold repair against the ideal edge covers the ingress, event and scan inputs only,
+  because the port buffers of ``egress_ready`` and ``cancel_credit`` also start setup paths
+  with little slack. A chip whose ``egress_ready`` driver and wire add no delay at FF keeps
+  6.7 ps there.
+* The figures of the sections below are release-8's unless they name release-10 or
+  release-11.
+
 
 Hand-off views
 ==============
@@ -795,6 +826,14 @@ at 8.24 ps (``setup_estimate_error_ps``).
 What was run
 ============
 
+* release-11: ``make signoff`` on a clean checkout of commit 3aae36a (release 2.1). The
+  sign-off gave ``SIGNOFF PASS kse: 29 passed`` with the record compared (17 of 17), and
+  ``signoff run signoff/kse.toml --release`` on the same build gave the same. The scan shift,
+  the four-state reset runs, the approved-cell check of every stage database, our clock-tree,
+  utilization, SLVT, idle-power and stage-guard checks, the hand-off check at all six corners
+  and modes, the proof and the 20 watched mutant runs passed, each bad case failed as it must,
+  and the RC correlation failed (65.53%). ``make signoff`` ended on that check alone, after
+  217 minutes.
 * release-8: ``make signoff`` on a clean checkout of commit 2d2ab63. The sign-off gave ``SIGNOFF
   PASS kse: 29 passed`` (not applicable: frozen, antenna, rebuilt, levels, faults) with the
   record compared (17 of 17). The scan shift passed on all 16 chains (15,999 flops), and the

@@ -414,6 +414,51 @@ give.
      - -
      - -
      - -
+   * - sim21
+     - bench on release 2.0's RTL (FAIL, six new sections) and release 2.1's (PASS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - t21a
+     - GDS, release 2.1's RTL with release 2.0's flow
+     - +25.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 98,036
+     - 14,105
+   * - t21a-rec
+     - whole sign-off of t21a with the record, PASS
+     - +35.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 98,036
+     - 14,105
+   * - release-11
+     - release 2.1, ``make signoff`` on a clean clone of 3aae36a, SIGNOFF PASS, RC correlation missed
+     - +35.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 98,036
+     - 14,105
+   * - ci-12
+     - CI on a clean clone of 3aae36a, PASS (11 steps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires estimated by
 fan-out. Layout slacks are the flow's own until route-2; eco-1's are the sign-off's, extracted.
@@ -438,5 +483,8 @@ release-4's layout and views again. The RC fits and
 checks on the release-2 layout (rc-fit-1, rc-fit-2, rc-check-2) are in ``rc.rst``. cells-1 to cells-5 are the approved-cell
 check on release-9's and t20a's databases (``approved_cells.rst``). t20a to t20e are the trial
 layouts of release 2.0, t20a to t20d the clock rule's pairs (``clock_slew.rst``) and t20e the
-flow that release-10 builds, whose whole sign-off (t20e-rec) wrote the record. The records
+flow that release-10 builds, whose whole sign-off (t20e-rec) wrote the record. sim21 ran the
+bench's new directed sections on release 2.0's and release 2.1's RTL (``sweep_defects.rst``),
+t21a is release 2.1's trial layout, whose whole sign-off (t21a-rec) wrote the record, and
+release-11 built and signed off release 2.1 from a clean checkout (``release.rst``). The records
 are in this folder, one file for each run or group of runs.
