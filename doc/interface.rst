@@ -772,8 +772,9 @@ the limit is accepted and waits at L0 until a register frees. ``ingress_ready`` 
 from the next cycle until then, and one cycle longer when a RELEASE or a sweep start frees
 the register, so the messages behind it wait at the port. An INSTALL beyond the limit
 that is accepted in the cycle after a RELEASE that frees a register therefore still closes
-the ingress for one cycle. Nothing is lost and the order of messages is kept, but the
-latency of the INSTALL and of the messages behind it exceeds 8.
+the ingress for one cycle. The order of messages is kept, but the latency of the INSTALL
+and of the messages behind it exceeds 8. Nothing is lost unless a reset falls while the
+INSTALL waits at L0, which flushes it (see Resets).
 
 Window budget
 -------------
@@ -1037,9 +1038,10 @@ After ``os_rst_n`` alone:
   INSTALL may have been dropped from the pipeline before it reached the egress register
   stage;
 * its slot stays a cancel-all, and rejects orders in its scope, until that SWEEP_DONE;
-* an INSTALL, RELEASE or CONFIG accepted before the reset pin fell has taken effect. One
-  accepted after the pin fell, before ``ingress_ready`` dropped, may or may not have taken
-  effect.
+* an INSTALL, RELEASE or CONFIG accepted before the reset pin fell has taken effect, except
+  an INSTALL beyond the INSTALL burst limit that still waited at L0 when the pin fell, which
+  is flushed. One accepted after the pin fell, before ``ingress_ready`` dropped, may or may
+  not have taken effect.
 
 Ports during and after a reset
 ------------------------------
@@ -1168,7 +1170,8 @@ Session layer
 * Reuse a cancel-all's slot only after its SWEEP_DONE.
 * Treat every NEW or OTHER message accepted but not transferred on the egress when a
   reset hits as lost. After ``os_rst_n`` alone, treat an INSTALL, RELEASE or CONFIG sent
-  after the reset pin fell as uncertain and send it again. A repeated INSTALL is refused
-  with STATUS reason 1 when the first one took effect, and a repeated RELEASE of a free
-  slot is ignored.
+  after the reset pin fell as uncertain and send it again. An INSTALL sent beyond the burst
+  limit may still have waited at L0 when the pin fell, so it is uncertain too and is sent
+  again. A repeated INSTALL is refused with STATUS reason 1 when the first one took effect,
+  and a repeated RELEASE of a free slot is ignored.
 * After ``core_rst_n``, install every action again.

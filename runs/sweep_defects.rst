@@ -139,7 +139,9 @@ Open
 
 - An INSTALL beyond the burst limit that waits at L0 when ``os_rst_n`` alone falls is flushed
   there, where the interface's Resets section has every INSTALL accepted before the fall take
-  effect. It needs a host that breaks its limit, and no test covers it.
+  effect. It needs a host that breaks its limit, and no test covers it. Since the limit is the
+  host's own rule, the interface was corrected after release 2.1 to state the flush (sections
+  INSTALL burst, Resets and Session layer), with the RTL unchanged. The case was not run.
 - A credit given in the cycle after the reset pin falls is still counted before the reset
   reaches the credit counter. The interface says credits are ignored while the block is in
   reset, without an edge count as the other rows of that table give.
