@@ -774,7 +774,7 @@ the register, so the messages behind it wait at the port. An INSTALL beyond the 
 that is accepted in the cycle after a RELEASE that frees a register therefore still closes
 the ingress for one cycle. The order of messages is kept, but the latency of the INSTALL
 and of the messages behind it exceeds 8. Nothing is lost unless a reset falls while the
-INSTALL waits at L0, which flushes it (see Resets).
+INSTALL waits at L0, which can flush it (see Resets).
 
 Window budget
 -------------
@@ -1039,9 +1039,11 @@ After ``os_rst_n`` alone:
   stage;
 * its slot stays a cancel-all, and rejects orders in its scope, until that SWEEP_DONE;
 * an INSTALL, RELEASE or CONFIG accepted before the reset pin fell has taken effect, except
-  an INSTALL beyond the INSTALL burst limit that still waited at L0 when the pin fell, which
-  is flushed. One accepted after the pin fell, before ``ingress_ready`` dropped, may or may
-  not have taken effect.
+  an INSTALL beyond the INSTALL burst limit that still waited at L0 when the pin fell. That
+  INSTALL is flushed, unless a compile register frees for it by the fourth core_clk edge
+  after the fall (``ingress_ready`` is high again at that edge or earlier), when it may have
+  taken effect. One accepted after the pin fell, before ``ingress_ready`` dropped, may or
+  may not have taken effect.
 
 Ports during and after a reset
 ------------------------------

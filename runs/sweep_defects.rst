@@ -141,7 +141,14 @@ Open
   there, where the interface's Resets section has every INSTALL accepted before the fall take
   effect. It needs a host that breaks its limit, and no test covers it. Since the limit is the
   host's own rule, the interface was corrected after release 2.1 to state the flush (sections
-  INSTALL burst, Resets and Session layer), with the RTL unchanged. The case was not run.
+  INSTALL burst, Resets and Session layer), with the RTL unchanged. That correction held
+  only while the wait outlasts the reset's way to the compiler: ``install_go`` in
+  ``rtl/kse_compiler.sv`` takes the INSTALL from L0 in any cycle with a free compile register
+  and ``protocol_reset`` low, and ``protocol_reset`` (``rtl/kse.sv``, registered after the two
+  synchronizer stages) is first sampled at the fourth core_clk edge after the fall, or the
+  fifth when the first stage resolves late. An INSTALL that a register frees for by the
+  fourth edge may therefore take effect, and the interface now says so. Both findings come
+  from reading the RTL; the case was not run.
 - A credit given in the cycle after the reset pin falls is still counted before the reset
   reaches the credit counter. The interface says credits are ignored while the block is in
   reset, without an edge count as the other rows of that table give.
